@@ -59,3 +59,7 @@ max = 3
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 49999
+
+[[goal]]
+figure = "die_area_um2"
+max = 85767
