@@ -3,10 +3,24 @@ import sys
 
 PITCH_UM = 50.0
 LAYER = "M9"
+NETS = ("VDD", "VSS")
 
-# VDD and VSS each on a 50 um pitch, the two arrays offset by half a pitch
-# in both directions.
-FIRST_BUMP_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+# VDD and VSS each on a 50 um pitch, VSS offset by half a pitch in both
+# directions. Both arrays have as many columns and rows as the die holds for
+# the pair, and the pair is centred on the die, so that the rails get the
+# same number of bumps.
+def first_bumps(die_um):
+    x_min, y_min, x_max, y_max = die_um
+    first = {}
+    origin = []
+    for low, high in ((x_min, x_max), (y_min, y_max)):
+        count = int((high - low - PITCH_UM / 2) // PITCH_UM) + 1
+        span = PITCH_UM * (count - 1) + PITCH_UM / 2
+        origin.append((low + (high - low - span) / 2, count))
+    (x0, columns), (y0, rows) = origin
+    first["VDD"] = (x0, y0, columns, rows)
+    first["VSS"] = (x0 + PITCH_UM / 2, y0 + PITCH_UM / 2, columns, rows)
+    return first
 
 POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)"
 WIRE = re.compile(r"(?:ROUTED|NEW)\s+" + LAYER + r"\s+(\d+)\b.*?" + POINT + r"\s*" + POINT)
@@ -25,7 +39,7 @@ def read_def(path):
     die_um = [int(value) / scale for value in die.groups()]
 
     # Vertical straps of each supply net: centre x and the y range they span.
-    straps = {net: [] for net in FIRST_BUMP_UM}
+    straps = {net: [] for net in NETS}
     net = None
     for line in special.group(0).splitlines():
         start = re.match(r"\s*-\s+(\S+)", line)
@@ -51,22 +65,19 @@ def read_def(path):
 
 
 def bump_points(die_um, straps):
-    x_min, y_min, x_max, y_max = die_um
     points = {}
-    for net, (x_first, y_first) in FIRST_BUMP_UM.items():
+    for net, (x_first, y_first, columns, rows) in first_bumps(die_um).items():
         points[net] = []
-        y = y_first
-        while y < y_max:
-            x = x_first
-            while x < x_max:
+        for row in range(rows):
+            y = y_first + row * PITCH_UM
+            for column in range(columns):
+                x = x_first + column * PITCH_UM
                 # Each bump feeds the strap of its net nearest to it.
                 under = [strap for strap in straps[net] if strap[1] <= y <= strap[2]]
                 if not under:
-                    sys.exit(f"no {net} strap on {LAYER} reaches y = {y} um")
+                    sys.exit(f"no {net} strap on {LAYER} reaches y = {y:.3f} um")
                 nearest = min(under, key=lambda strap: abs(strap[0] - x))
                 points[net].append((nearest[0], y))
-                x += PITCH_UM
-            y += PITCH_UM
     return points
 
 
