@@ -6,8 +6,11 @@
 .PHONY: signoff own-checks handoff sram-markers $(addprefix signoff-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks sram-markers
 
+# Each run records its figures in runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: route-%
-	signoff run signoff/$*.toml -j 4 --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$*
 
 signoff-cca_top: signoff-channelizer signoff-detector
 
