@@ -132,7 +132,7 @@ fast_views = $(foreach p,$(PARTITIONS),build/abstracts/$(p)_ff.lib)
 build/cca_top/cts.odb: build/%/cts.odb: build/%/place.odb flow/top_clock_tree.tcl flow/corners.tcl $(fast_views) $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/top_clock_tree.tcl))
 
-build/cca_top/global_route.odb build/cca_top/final_timing.rpt: $(fast_views)
+build/cca_top/global_route.odb build/cca_top/eco.odb build/cca_top/final_timing.rpt: $(fast_views)
 
 # GLOBAL ROUTE
 # Global routes, then repair on their parasitics and an incremental route.
@@ -144,9 +144,18 @@ build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl flow/corners.tcl
 build/%/route.odb: build/%/global_route.odb flow/route.tcl $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/route.tcl))
 
+# ECO
+# Setup and hold repair on the extracted wires of the routed database, then
+# an incremental route of what it changed. With nothing to fix the database
+# goes on unchanged.
+build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
+	$(call stage,$(call layout_env,func) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" $(call layout,flow/eco.tcl))
+
+build/%/eco.rpt build/%/eco.def: build/%/eco.odb ;
+
 # FINAL
 # Supplies, checks and the routed database, DEF and netlist.
-build/%/final.odb: build/%/route.odb flow/final.tcl $(level_views) $(make_files)
+build/%/final.odb: build/%/eco.odb flow/final.tcl $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/final.tcl))
 
 build/%/final.def build/%/final.v: build/%/final.odb ;

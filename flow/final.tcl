@@ -1,6 +1,6 @@
 source flow/$::env(LEVEL).tcl
 source flow/views.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # SUPPLIES
