@@ -23,3 +23,10 @@ export WIRE_CHECK := tools/wire_check.tcl
 # ABSTRACTS
 # The router writes a partition's LEF with only its edge in detail.
 export ABSTRACT_WRITER := tools/abstract_lef.tcl
+
+# ECO
+# The router's hold repair also pads ends that meet the margin narrowly, and
+# its setup repair moves cells and may place a full die again. On a routed
+# block the ECO keeps to the ends that miss and leaves standing cells where
+# they are.
+ECO_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
