@@ -178,3 +178,33 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 828.0 (own logic)
      - dceb4ee
+   * - eco-stage
+     - channelizer
+     - ECO and routed timing: 21 hold buffers
+     - +8.1 (sign-off +16.1)
+     - 0
+     - +15.1 (sign-off +14.6; before the ECO +13.3)
+     - none reported
+     - 0
+     - 3,903.5
+     - 66695eb
+   * - eco-stage
+     - detector
+     - ECO and routed timing: 16 hold buffers, 1 cell sized
+     - +47.0 (sign-off +54.4)
+     - 0
+     - +15.1 (sign-off +13.9; before the ECO +13.3)
+     - none reported
+     - 0
+     - 1,873.2
+     - 66695eb
+   * - eco-stage
+     - cca_top
+     - rebuilt on the new abstracts, ECO and routed timing: 12 hold buffers
+     - +124.8 (sign-off +123.2; flat +8.1)
+     - 0
+     - +15.1 (sign-off +14.5; before the ECO +13.7; flat +10.6)
+     - none reported
+     - 0
+     - 811.3 (own logic)
+     - 66695eb
