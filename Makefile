@@ -158,6 +158,15 @@ build/%/final_timing.rpt: build/%/final.odb flow/final_timing.tcl flow/corners.t
 
 build/%/final.spef: build/%/final_timing.rpt ;
 
+# HOLD BUFFERS
+# The routed level's hold buffers on scan and functional paths, its cell area
+# and the moves between leaf buffers along each chain.
+.PHONY: hold-buffers
+hold-buffers: $(foreach l,$(LEVELS),build/$(l)/hold_buffers.rpt)
+
+build/%/hold_buffers.rpt: build/%/final.odb flow/hold_buffers.tcl $(make_files)
+	$(call stage,$(call layout_env,func) $(call layout,flow/hold_buffers.tcl),$@)
+
 # GDS
 # The routed DEF with the kit's cell layouts. The fake memories have none.
 gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
