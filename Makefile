@@ -122,14 +122,14 @@ build/%/place.def: build/%/place.odb ;
 # CLOCK TREE
 # The tree, then setup and hold repair at the slow and fast corners in every
 # mode.
-build/%/cts.odb: build/%/place.odb flow/clock_tree.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
+build/%/cts.odb: build/%/place.odb flow/clock_tree.tcl flow/scan_reorder.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/clock_tree.tcl))
 
 # The top's tree is balanced against the partitions' own trees, and its
 # later stages time the fast corner on the partitions' fast views.
 fast_views = $(foreach p,$(PARTITIONS),build/abstracts/$(p)_ff.lib)
 
-build/cca_top/cts.odb: build/%/cts.odb: build/%/place.odb flow/top_clock_tree.tcl flow/corners.tcl $(fast_views) $(SDC) $(level_views) $(make_files)
+build/cca_top/cts.odb: build/%/cts.odb: build/%/place.odb flow/top_clock_tree.tcl flow/scan_reorder.tcl flow/corners.tcl $(fast_views) $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/top_clock_tree.tcl))
 
 build/cca_top/global_route.odb build/cca_top/final_timing.rpt: $(fast_views)

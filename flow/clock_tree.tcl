@@ -107,6 +107,7 @@ foreach macro $macro_clocks {
   puts [format "%s: own %s beside its clock pins, sibling of %s, %.1f um from %s" [$inst getName] \
     [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] [expr {$best / 1000.0}] [$nearest getName]]
 }
+source flow/scan_reorder.tcl
 detailed_placement
 
 # REPAIR

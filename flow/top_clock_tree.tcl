@@ -23,6 +23,7 @@ set_routing_layers -clock M4-M6
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 25 -apply_ndr none
+source flow/scan_reorder.tcl
 detailed_placement
 
 # PARTITION PINS
