@@ -178,3 +178,33 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 828.0 (own logic)
      - dceb4ee
+   * - scan-hold
+     - channelizer
+     - GDS, chains in leaf order; sign-off slack, electrical, crossings, structure pass
+     - +17.0 (sign-off; flow +10.3)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 3,803
+     - 0b7f1e8
+   * - scan-hold
+     - detector
+     - GDS, chains in leaf order; sign-off slack, electrical, crossings, structure pass
+     - +39.6 (sign-off; flow +29.1)
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0
+     - 1,801
+     - 0b7f1e8
+   * - scan-hold
+     - cca_top
+     - GDS, chains in leaf order; sign-off slack, electrical, crossings, structure pass
+     - +122.7 (sign-off; flow +117.0)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0
+     - 830.4 (own logic)
+     - 0b7f1e8
