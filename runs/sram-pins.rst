@@ -68,6 +68,11 @@ same markers between the wire and the stripe. No drawing of the LEF's pins
 is clean against the deck, and the markers would only move from inside the
 SRAMs to their pin edges.
 
+The partitions' own runs note that they take their black-box SRAMs as
+their LEF pins (``note: black boxes with no layout, taken as their LEF
+pins``), and count no marker that lies on those pins. At the top the SRAMs
+sit inside the partitions' GDS, and sign-off draws no pins for them there.
+
 The stand-in fails the condition that the top's DRC show no rule beyond the
 stock ones, so it was dropped. LVS and the partitions' whole runs were not
 run on it. The tool row for M4.W.3 stays in ``signoff/pending``, and
