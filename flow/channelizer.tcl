@@ -56,6 +56,13 @@ proc floorplan_pins {width height} {
   source flow/pins.tcl
 }
 
+# CLOCK TREE
+# Repair after the tree aims at 35 ps of setup slack. Without a margin it
+# stopped at +17 ps, and the routed slack came out 9 ps lower.
+set tree_setup_margin 35
+
 # GLOBAL ROUTE
 set route_adjustment_low 0.25
 set route_adjustment_high 0.15
+# The detailed route takes about 5 ps from the repaired global route.
+set route_setup_margin 30
