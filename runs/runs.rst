@@ -178,3 +178,13 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 828.0 (own logic)
      - dceb4ee
+   * - channelizer-setup
+     - channelizer
+     - GDS and sign-off's timing checks, setup margins in the repairs
+     - +52.1 (sign-off; flow +41.8)
+     - 0
+     - +13.3 (sign-off; flow +13.6)
+     - 0
+     - 0
+     - 3,915
+     - 4d8a289

@@ -53,9 +53,11 @@ Open and thin points:
 
 - `drc` at the top, the tool item above, which only a layout of the kit's
   SRAMs or a DRC window rule that leaves nested macros out would settle.
-- The channelizer's setup margin is +8.1 ps in the flow and +16.1 ps at
-  sign-off, on the correlator's cross products. The top reads 8.1 ps of
-  minimum-period slack at the channelizers' clock pins.
+- The channelizer's setup margin is +41.8 ps in the flow and +52.1 ps in
+  sign-off's timing checks (channelizer-setup), on the FFT twiddle's
+  constant products. The flat and top figures above predate it: they read
+  8.1 ps of minimum-period slack at the channelizers' clock pins, and the
+  top has not been rebuilt on the new abstracts.
 - The top's VSS drop is 1.82% against 2.0%. The VSS bump array has 28
   points on the die against 35 for VDD.
 - Most of the partitions' hold buffers sit on scan shift paths
