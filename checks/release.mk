@@ -31,13 +31,17 @@ sram-markers: signoff-cca_top
 # and Liberty at every corner, the final netlists and parasitics of every
 # level, the constraints of every mode, and the documents: the specification
 # with the partition budgets, the interface with its registers, the
-# integration notes and the BIST map.
+# integration notes and the BIST map. The constraints keep their folder name,
+# because each mode sources the shared files as constraints/NAME.
+# The manifest lists every file with its size, after a check that each view
+# is there and that the top's GDS holds both partitions' layouts.
 handoff_dir := build/handoff
+PYTHON_EXE ?= python3
 
 handoff: route-cca_top abstracts
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/gds $(handoff_dir)/lef $(handoff_dir)/lib $(handoff_dir)/netlist \
-	  $(handoff_dir)/spef $(handoff_dir)/sdc $(handoff_dir)/doc
+	  $(handoff_dir)/spef $(handoff_dir)/constraints $(handoff_dir)/doc
 	cp build/cca_top/final.gds $(handoff_dir)/gds/cca_top.gds
 	for level in $(PARTITIONS); do \
 	  cp build/abstracts/$$level.lef $(handoff_dir)/lef/ && \
@@ -48,6 +52,7 @@ handoff: route-cca_top abstracts
 	  cp build/$$level/final.v $(handoff_dir)/netlist/$$level.v && \
 	  cp build/$$level/final.spef $(handoff_dir)/spef/$$level.spef || exit 1; \
 	done
-	cp constraints/*.sdc $(handoff_dir)/sdc/
+	cp constraints/*.sdc $(handoff_dir)/constraints/
 	cp doc/specification.rst doc/interface.rst doc/integration.rst doc/bist_map.rst $(handoff_dir)/doc/
+	$(PYTHON_EXE) checks/handoff_manifest.py $(handoff_dir) $(foreach p,$(PARTITIONS),$(p)=build/$(p)/final.gds)
 	@echo "hand-off views in $(handoff_dir)"
