@@ -4,153 +4,480 @@ Integration notes
 The CCA engine is delivered as one hardened block, ``cca_top``, with its two
 partitions (``channelizer`` four times and ``detector``) placed and routed
 inside it. These notes give what chip integration needs beyond the ports and
-registers, which are specified in the interface specification, sections
-"Top-level ports" and "Register file". Every figure here is that of the
-specification, and the floorplan figures are estimates until the first
-placement.
+registers, which the interface specification gives in its sections
+"Top-level ports" and "Register file". The hand-off views themselves are
+listed in ``runs/handoff.rst``.
 
-Hand-off views
---------------
+Every figure names the run and commit that made it, as in ``runs/``. The
+layout figures come from the routed top of 59a16cf, which the later whole
+runs of the top (85a2d8d, dceb4ee) signed off unchanged. The block is not
+signed off: its last whole run ends ``SIGNOFF OPEN`` on one tool item of the
+top's DRC over the kit's SRAMs, which have no layout.
 
-The Makefile builds every view from a clean checkout.
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - content
-   * - GDS
-     - ``cca_top`` with both partitions and the 24 SRAMs merged in
-   * - LEF
-     - abstracts of ``cca_top``, ``channelizer`` and ``detector``, with pins,
-       blockages and the keep-out
-   * - Liberty
-     - timing views of ``cca_top``, ``channelizer`` and ``detector`` at the
-       slow, typical and fast corners
-   * - netlists
-     - final Verilog netlists of each level, scan stitched
-   * - SPEF
-     - extracted parasitics of each level at each corner
-   * - SDC
-     - constraints of each level for each mode: ``func``, ``bist`` and
-       ``shift``
-   * - BIST map
-     - controller, macro and word range per fail bit, in the interface
-       specification, section "BIST"
-
-The SRAM views are the kit's abstract macros with typical timing only. Every
-timing figure that rests on them is an estimate.
-
-Clocks and resets
------------------
+The die is 371.088 x 231.12 um (1.61 : 1), with its origin at the south-west
+corner. The top routes signals on M2 to M7 and the partitions on M1 to M6.
+M8 and M9 carry only the supply straps, over the whole die.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - edge
-     - requirement at the boundary
-   * - ``clk``
-     - north
-     - 941 ps in ``func`` and ``bist``, 10 ns in ``shift``. The front end and
-       the MAC time their paths to the block on this clock.
-   * - ``pclk``
-     - north
-     - 10 ns, asynchronous to ``clk`` in ``func`` and ``bist``. In ``shift``
-       it comes from the same tester clock as ``clk``, in phase.
-   * - ``rst_n``
-     - north
-     - core reset, active low, may be asserted and released at any time
-   * - ``presetn``
-     - north
-     - APB reset, active low, may be asserted and released at any time
+   * - instance
+     - origin (um)
+     - size (um)
+     - orientation
+   * - ``u_channelizer0`` to ``u_channelizer3``
+     - x = 10.800, 86.832, 163.296, 239.328, y = 10.8
+     - 65.34 x 164.16
+     - R0
+   * - ``u_detector``
+     - 100.656, 185.76
+     - 113.67 x 23.76
+     - R0
 
-Each reset passes a two-flop synchronizer inside the block, so a reset pulse
-must span at least two rising edges of its own clock. The two resets are
-independent. Their effect alone is specified in the interface specification,
-section "Reset behaviour". Samples are accepted again at most 300 core cycles
-plus 10 ``pclk`` cycles after ``rst_n`` rises, and ``STATUS`` bit 0 shows it.
-``apb_pready`` is low while the register file is in reset, so the APB master
-waits, and a transfer that is still waiting completes after the reset.
-
-Port budgets count from the mean clock arrival at the block's port
-registers, so the block's clock insertion delay is inside its Liberty arcs
-and does not count against the neighbours.
+Every signal pin is a 0.024 x 0.084 um M5 shape on the north or south edge.
+The east and west edges have no pins. Within each group below, the bit order
+along the edge is the one the pin placer chose, so the positions of single
+bits must be taken from the pin shapes and labels of the GDS. The ranges are
+those of the routed top (59a16cf).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget for the outside
-   * - ``rx<c>_*``
-     - input delay 380 ps
+     - edge
+     - x range (um)
+     - placement
+   * - ``rx0_*``
+     - south
+     - 29.96 to 59.72
+     - under ``u_channelizer0``
+   * - ``rx1_*``
+     - south
+     - 105.23 to 135.76
+     - under ``u_channelizer1``
+   * - ``rx2_*``
+     - south
+     - 179.82 to 181.74
+     - under ``u_channelizer2``
+   * - ``rx3_*``
+     - south
+     - 255.76 to 258.20
+     - under ``u_channelizer3``
    * - ``cca_word``, ``cca_valid``
-     - output delay 470 ps
-   * - ``apb_*``
-     - input and output delay 4.5 ns on ``pclk``
+     - north
+     - 186.25 to 193.31
+     - over the detector
+   * - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``,
+       ``bist_mode``, ``scan_in``, ``scan_out``
+     - north
+     - 219.08 to 366.59
+     - east of the detector, mixed. ``clk`` is at 235.26 and ``pclk`` at
+       226.96.
+   * - ``VDD``, ``VSS``
+     - whole die
+     - M9 straps, see Power
+     - pins on every M9 strap of the net
 
-Every port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 3 fF load.
-
-Neighbours
-----------
-
-The front end lies adjacent on the south. Chain c enters on the south edge,
-chains 0 to 3 from west to east, each under its channelizer. Each chain
-carries at most one sample in three ``clk`` cycles with no backpressure, and
-the chains' valids may be skewed by up to two cycles against each other,
-because each chain crosses from the front end separately. Larger skew sets
-the alignment error and loses samples.
-
-The MAC lies far to the north. The CCA report leaves on the north edge
-with 470 ps of the cycle left for the route to the MAC. A route that needs
-more must be retimed on the chip, and the extra cycles then add to the
-block's latency of at most 160 cycles. The APB bus, ``clk``, ``rst_n`` and
-the test pins are also on the north edge.
+The chains enter in chain order from west to east, so the front end must
+deliver chain c at the south edge under channelizer c. The chain-input
+budget of 380 ps assumes that the front end lies adjacent on the south, and
+the report budget of 470 ps leaves the route to the MAC in the north. A
+route that needs more must be retimed on the chip, and its cycles add to the
+block's latency of at most 160 cycles.
 
 PLL keep-out
 ------------
 
-A keep-out of 50 x 40 um is centred on the east edge of the block, at
-x = 332 to 382 um and y = 99.4 to 139.4 um of a die of about 382 x 239 um,
-for the ADC clock PLL. The block has no cells there and no routing on M1 to
-M7. Only the block's M8 and M9 supply straps cross it. The PLL and its own
-routing must therefore stay below M8 inside the keep-out and tolerate those
-straps above it. Its connections to the rest of the chip leave the keep-out
-eastward, since the block's own routing surrounds it on the other three
-sides.
+The keep-out for the ADC clock PLL is 50 x 40 um at the middle of the east
+edge, at x = 321.088 to 371.088 um and y = 95.56 to 135.56 um. The block has
+routing obstructions there on M1 to M7, and a placement blockage that adds a
+halo of 5.4 um on its north, west and south sides (x from 315.688 um, y =
+90.16 to 140.96 um). No cell, tap or rail of the block lies in it.
+
+Only the block's own supply straps cross it: 9 M9 straps of each net
+(vertical) and 8 VSS and 7 VDD M8 straps (horizontal), each 1.8 um wide.
+The PLL and its wiring must therefore stay below M8 inside the keep-out and
+tolerate those straps above it. Its connections to the chip leave eastward,
+because the block surrounds the keep-out on the other three sides.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and no power domains. The top
-grid ends in M8 and M9 straps over the whole die. We assume the chip's bump
-array feeds them, with VDD and VSS each on a 50 um pitch and VSS offset by
-half a pitch in both directions, and the block's IR analysis uses one source
-point a bump on the nearest M9 strap of its net. The static IR
-limit of 2.5% per rail is shared, 2.0% for the top grid and 0.5% inside each
-partition. A coarser bump pitch or a feed from the side needs the top's IR
-analysis to be run again.
+The block has one supply pair, VDD and VSS, and no power domains. The top's
+M8 (horizontal) and M9 (vertical) straps are 1.8 um wide every 5.6 um for
+each net and cross the whole die. Their centres are at 2.0 + 5.6k um for
+VSS and 4.8 + 5.6k um for VDD, which gives 66 M9 and 41 M8 straps of each
+net. M7 straps of 0.544 um join them to the top's M6 (every 10.8 um) and to
+each partition's M6 supply pins (every 5.4 um). The supply pins of the block
+are its M9 straps.
 
-Test pins
----------
+Chip bumps
+~~~~~~~~~~
+
+The top's IR analysis assumes that the chip's bump array feeds the block
+from above, with one source point a bump on the nearest M9 strap of its
+net. The pattern below is that of ``signoff/cca_top_bumps.toml``, which
+``signoff/bump_sources.py`` writes from the placed DEF. The chip's bump map
+may still change, and both rails are then to get the same number of points.
+After such a change the script is run again (its pitch and first bump are
+set at its head), the top's IR check is repeated, and the table and the
+measured drops below are replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first bump (um)
+     - pitch (um)
+     - columns x rows
+     - points
+   * - VDD
+     - 25, 25
+     - 50
+     - 7 x 5 (x = 25 to 325, y = 25 to 225)
+     - 35
+   * - VSS
+     - 50, 50
+     - 50
+     - 7 x 4 (x = 50 to 350, y = 50 to 200)
+     - 28
+
+IR drop
+~~~~~~~
+
+The static IR limit of 2.5% per rail is shared between the levels, because
+their drops add: 2.0% for the top grid from the bumps to the partition pins
+(14 mV at the typical corner's 0.7 V) and 0.5% inside each partition
+(3.5 mV). The top's analysis loads each partition instance with the power
+of that partition's own sign-off run on the workload, so the top's drop
+includes the partitions' current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, workload, TT (mW)
+     - drop VDD
+     - drop VSS
+     - limit
+     - run, commit
+   * - ``channelizer``
+     - 42.24 each
+     - 0.39% (2.74 mV)
+     - 0.38% (2.63 mV)
+     - 0.5%
+     - whole-signoff, 3ff3f00
+   * - ``detector``
+     - 2.37
+     - 0.11% (0.77 mV)
+     - 0.10% (0.69 mV)
+     - 0.5%
+     - whole-signoff, 3ff3f00
+   * - ``cca_top``
+     - 173.2 in all, partitions included
+     - 1.01% (7.05 mV)
+     - 1.82% (12.8 mV)
+     - 2.0%
+     - whole-signoff, 85a2d8d and dceb4ee
+
+The worst sum is 2.20% on VSS (top and channelizer), against 2.5%. The
+worst VSS point lies at the south edge of the west channelizer, where the
+lowest row of VSS bumps is 50 um up. A bump pattern that is coarser there,
+or a feed from the side, needs the top's IR analysis to be run again.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - use
-   * - ``bist_mode``
-     - static test pin, 1 switches every SRAM to its BIST collar. It is held
-       for a whole BIST session and changed only with no functional traffic,
-       and a core reset must follow a BIST run.
-   * - ``scan_en``
-     - scan shift enable, 0 in ``func`` and ``bist``
-   * - ``scan_in``, ``scan_out``
-     - 39 chains (8 per channelizer, 4 in the detector, 3 in the top), each
-       of at most 1,000 flops, shifted at 100 MHz
+     - ``func``, ``bist``
+     - ``shift``
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns, from the tester clock
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, the same tester clock as ``clk``, in phase
 
-The chains invert, because the scan flops have only an inverted output. A
-top chain passes from ``pclk`` to ``clk`` flops through a lockup latch,
-which is why both clocks must come from one tester clock in ``shift``. The
-chain count follows the first synthesis, and the interface specification
-gives the width of ``scan_in`` and ``scan_out``.
+Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in every
+mode. ``pclk`` reaches only the top's APB logic in the north band.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. The block's insertion delay is therefore not part of the budget,
+and the chip must balance its clock to the block's port registers, not to
+the ``clk`` pin. Sign-off reads these arrivals after the pin, with extracted
+parasitics (dceb4ee):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - mean at SS, TT, FF (ps)
+     - spread at SS (ps)
+   * - ``clk``
+     - 137 (141 in ``shift``)
+     - 408.7, 308.3, 250.1
+     - 12.4 in ``func`` and ``bist``, 22.7 in ``shift``
+   * - ``pclk``
+     - 114
+     - 246.5, 186.4, 151.2
+     - 2.7
+
+Each partition builds its own tree from its ``clk`` pin, and its timing
+view gives that tree as the pin's clock tree path. The top's tree is
+balanced so that the partitions' port registers arrive with the top's own.
+Placement takes each partition's clock pin early by the latency of its port
+registers behind the pin, as read from flat timing at the slow corner
+(``flow/cca_top.tcl``). After the tree, buffers are added ahead of each pin
+that the tree left early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - clock tree path in the SS view (ps), min to max
+     - port registers behind the pin, planned (ps)
+     - pin arrival after the top's tree (ps)
+     - port registers (ps)
+   * - ``channelizer``
+     - 193 to 289
+     - 247
+     - 212.4 to 221.5
+     - 459.4 to 468.5
+   * - ``detector``
+     - 132 to 174
+     - 182
+     - 301.1
+     - 483.1
+
+The view figures are those at zero input slew, from the partitions' SS
+views (3ff3f00), and the arrivals are the tree stage's estimates on
+placement parasitics (59a16cf). Flat timing with extracted parasitics of all
+three levels then decides. It reads the top's port registers of each clock
+within 21.3 ps (``clk``) and 3.3 ps (``pclk``) at SS, against 30 ps
+(whole-signoff, 59a16cf). Inside the partitions, sign-off reads the port
+registers at 217.5 ps mean within 12.5 ps (channelizer) and at 171.4 ps
+within 11.0 ps (detector) at SS, 3ff3f00.
+
+Partition budgets
+-----------------
+
+Every partition port except clock and scan has a register directly inside
+it, so each budget below is one register-to-register path through a top
+wire. The budget is the delay given to the outside of the partition, from
+the mean clock arrival at the partition's port registers (the sign-off
+command's ``at_mean_arrival``), rounded up to whole picoseconds. The
+partition keeps the rest, less 28 ps of uncertainty. The specification
+derives the shares in its section "Timing budgets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - constraint in the partition
+     - share
+     - ``func``, ``bist`` (ps)
+     - ``shift`` (ps)
+   * - chain samples, top input register to channelizer
+     - input delay at ``sample_*``
+     - 0.60 T
+     - 565
+     - 6,000
+   * - metrics, channelizer to detector
+     - output delay at ``metric_*``, input delay at ``metric<c>_*``
+     - 0.70 T at each end
+     - 659
+     - 7,000
+   * - BIST command and fail flags
+     - ``bist_*``
+     - 0.60 T
+     - 565
+     - 6,000
+   * - configuration, reset and ready
+     - ``cfg_*``, ``rst_n``, ``ready``
+     - 0.60 T
+     - 565
+     - 6,000
+   * - CCA word and alignment error
+     - output delay at ``cca_*``, ``align_error``
+     - 0.60 T
+     - 565
+     - 6,000
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 0.60 T
+     - 565
+     - 6,000
+
+The metric path crosses up to 300 um of the top and must close in one
+cycle, because the detector aligns the four chains on it, so it has the
+largest share at both ends. The other paths have top wires under 150 um.
+The top's own ports take the specification's budgets: 380 ps input delay on
+the chains, 470 ps output delay on the report, 4.5 ns on APB, and 0.60 T on
+the test pins and on each scan port in the clock of the register it meets.
+Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
+with a 3 fF load. The partitions' Liberty views are written from the same
+constraints without the driver, which would otherwise be counted into every
+arc. Flat timing of the metric path reads +491.6 ps over 340 paths at SS
+(whole-signoff, 59a16cf).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - synchronizer
+     - reaches
+   * - ``rst_n``
+     - ``clk``
+     - ``u_core_reset``, two flops, six outputs
+     - each channelizer and the detector (one register stage at each
+       partition's ``rst_n``), the aligner, the BIST controller and
+       pipelines, the report register and the core side of the crossings
+   * - ``presetn``
+     - ``pclk``
+     - ``u_apb_reset``, two flops
+     - the register file and the APB side of the crossings
+
+Both resets are active low and may be asserted and released at any time.
+Each must span at least two rising edges of its own clock. They are
+independent of each other, and a reset of one domain alone does the
+following, as the interface specification gives in its section "Reset
+behaviour":
+
+- ``rst_n`` alone clears the datapath, the detector, the BIST controller and
+  collars, the report registers and the status flags, and zero-fills the
+  memories. The register file keeps its contents, and the core requests the
+  whole configuration again when the reset ends. Chain samples are dropped
+  until ``STATUS`` bit 0 is set, at most 300 ``clk`` plus 10 ``pclk`` cycles
+  after ``rst_n`` rises, and ``cca_valid`` stays low until then.
+- ``presetn`` alone returns the register file to its defaults. ``apb_pready``
+  is low while it lasts, so no APB transfer is accepted and the master
+  waits. When it ends, the defaults are transferred to the core, which keeps
+  running, and the detector applies them at its next frame boundary.
+
+A configuration handshake cut by either reset restarts from the side that
+was reset. The testbench runs ``core_reset`` and ``apb_reset`` apply each
+reset alone in mid-traffic and access the block in the first cycle after it
+ends. Both pass in every whole sign-off run (3ff3f00, dceb4ee).
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``bist_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``pclk`` 10 ns asynchronous
+   * - ``bist``
+     - 1
+     - 0
+     - as ``func``
+   * - ``shift``
+     - 0
+     - 1
+     - ``clk`` and ``pclk`` 10 ns from one tester clock, in phase
+
+``bist`` is entered by holding ``bist_mode`` at 1 with ``scan_en`` at 0
+from before ``rst_n`` is released, as the testbench does. ``bist_mode`` is a
+static pin. It is registered once in ``clk`` in the top and then switches
+every collar to its BIST side. It is changed only with no functional
+traffic, samples during ``bist_mode`` are dropped, and a core reset must
+follow a BIST run before functional traffic.
+
+``shift`` is entered by setting ``scan_en`` to 1 with ``bist_mode`` at 0 and
+driving both clocks from the tester. Scan is full mux-D with ASAP7's SDFH
+flops, and the clock gates' test enable is ``scan_en``. Resets are
+synchronous, so a reset needs no bypass in scan. The flops have only a QN
+output, so a chain with an odd number of flops inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - level
+     - chains
+     - flops a chain
+   * - 7:0, 15:8, 23:16, 31:24
+     - ``u_channelizer0`` to ``u_channelizer3``
+     - 8 each
+     - 477 to 478
+   * - 35:32
+     - ``u_detector``
+     - 4
+     - 551 to 552
+   * - 38:36
+     - ``cca_top`` own
+     - 3
+     - 291 to 292
+
+Within each level, chain k of the level uses bit k of the level's range.
+The top's chain on bit 36 holds its ``pclk`` flops first and then ``clk``
+flops, joined by the lockup latch ``scan_lockup_0_0``
+(``DLLx3_ASAP7_75t_L``), which is clocked by the last ``pclk`` flop's clock
+and is open while that clock is low, so that the shift has no hold race
+between the domains. No other chain crosses a clock, and the partitions
+have no lockup latches. All 39 chains shift a pattern end to end on the
+routed netlists, with the lengths and polarities above (``make scan-shift
+SCAN_STAGE=final``, whole-signoff, 59a16cf). The scan ports are timed in
+``shift`` with 0.60 of the 10 ns period on each side, and are left untimed
+in ``func`` and ``bist``, where ``scan_en`` is 0.
+
+BIST sequence
+-------------
+
+One March C- controller, ``u_bist`` in the top, tests all 24 SRAMs in
+parallel through the pipelines ``u_bist_pipeline0`` to
+``u_bist_pipeline3`` and the collars beside each SRAM. ``doc/bist_map.rst``
+gives the macro, collar, word range and fail bit of each SRAM. Over APB:
+
+1. Power up or reset with ``bist_mode`` at 1, and wait until the core is
+   ready (at most 300 ``clk`` plus 10 ``pclk`` cycles after ``rst_n``
+   rises).
+2. Write 1 to ``BIST_CTRL`` (0x020). A start while ``bist_mode`` is 0,
+   while a run is in progress, or while the core is in reset or
+   initializing is ignored.
+3. Poll ``BIST_STATUS`` (0x024) until bit 1 (done) is set. Bit 0 shows the
+   run while it lasts, and bit 2 is set at done if any memory failed.
+4. Read ``BIST_FAIL`` (0x028). Bit n is 1 when memory n failed. It reads
+   zero until done is set.
+5. Pulse ``rst_n`` before functional traffic, with ``bist_mode`` at 0.
+
+A run takes 2,646 ``clk`` cycles from the start write to done as the
+testbench reads it, against 50,000 allowed (bench run ``bist``, 8379c36 and
+every whole run since).
+
+Estimates
+---------
+
+The kit's SRAMs (``fakeram_256x64``, ``fakeram7_256x32``,
+``fakeregfile_64x64``, ``fakeregfile_32x46``) come with abstract LEF and
+typical Liberty only, and without layout. Every figure below rests on those
+views, so it is an estimate:
+
+- all timing through an SRAM pin, at every corner, because the same typical
+  view stands in for SS and FF with a derate of 10%: the SRAM pin slack
+  (+313.7 ps at the inputs and +524.7 ps at the outputs, flat, 59a16cf), the
+  channelizer's setup WNS (+8.1 ps in the flow, +16.1 ps at sign-off), and
+  the closure of ``bist`` at 1.0625 GHz
+- the power and IR drop of the channelizers and of the top, which load each
+  SRAM with its typical Liberty power and the specification's full-rate
+  figure
+- the top's DRC and LVS over the SRAMs, where the GDS holds only the M4 pads
+  of the supply vias onto their pins (the open tool item in
+  ``signoff/pending``)
