@@ -1,14 +1,21 @@
 # CI
-# Four lanes run side by side on CI_THREADS cores each: the functional
-# sign-off checks of each level, and the channelizer's flow with the checks
-# on its results. Every step runs, whatever failed before it, and ci fails if
-# any step did.
-CI_THREADS ?= 2
+# Four lanes run side by side: the functional sign-off checks of each level,
+# and the channelizer's flow with the checks on its results. Every step runs,
+# whatever failed before it, and ci fails if any step did.
 CI_LANE_1 := model function-channelizer
-CI_LANE_2 := function-detector
+CI_LANE_2 := function-detector early-cca_top
 CI_LANE_3 := function-cca_top
-CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector early-cca_top
+CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector
 CI_LANES := 1 2 3 4
+
+# Threads of each lane, 12 in all. At 2 threads a lane, the top's mutants took
+# 940 of its lane's 1,182 s and the channelizer's early timing sessions 507 s
+# of the layout lane, and both run their jobs side by side, so those lanes
+# get more.
+CI_THREADS_1 ?= 2
+CI_THREADS_2 ?= 2
+CI_THREADS_3 ?= 5
+CI_THREADS_4 ?= 3
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci $(addprefix ci-lane-,$(CI_LANES)) $(addprefix ci-,$(CI_STEPS))
@@ -26,7 +33,7 @@ ci:
 $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 	@for step in $(CI_LANE_$*); do \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS) > build/ci/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(CI_THREADS_$*) > build/ci/$$step.log 2>&1; then \
 	    result=passed; \
 	  else \
 	    result=failed; \
