@@ -110,4 +110,5 @@ simulations), `make floorplan-check`, `make signoff` (every level from a
 clean checkout to GDS, the whole sign-off runs, flat timing, the targets,
 the simulations and the SRAM marker check) and `make handoff` (the top's
 GDS, the partitions' LEF and Liberty, netlists, parasitics, constraints and
-documents in `build/handoff`).
+documents in `build/handoff`, checked and listed in its `manifest.txt`; see
+`runs/handoff.rst`).
