@@ -178,3 +178,23 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 828.0 (own logic)
      - dceb4ee
+   * - handoff
+     - all levels
+     - hand-off views copied from the routed levels and checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1fc4cf9
+   * - ci-lanes
+     - all levels
+     - CI lanes timed one at a time, 1,182 s for the longest
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 86499af

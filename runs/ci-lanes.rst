@@ -1,0 +1,66 @@
+CI lanes
+========
+
+The last CI run took 1,139 s against the aim of 20 minutes, with four lanes
+at 2 threads each. To see where the time goes, each lane was run alone, one
+after another, in a fresh clone of 86499af, at the thread count that CI
+gives it::
+
+   make ci-lane-1 CI_THREADS=2    # and lanes 2, 3 and 4 in turn
+
+The machine was shared with other work (load average about 15 on 15 cores),
+so the figures are on the high side. The lane of the top, 1,182 s, is close
+to the 1,139 s of the last CI run, which it bounds. In the clone the lock
+check had no lock folder beside it and was not applicable, which costs no
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - step
+     - s at 2 threads
+   * - 1
+     - ``model``, ``function-channelizer``
+     - 3, 498
+   * - 2
+     - ``function-detector``
+     - 263
+   * - 3
+     - ``function-cca_top`` (bench and coverage 242, mutants 940)
+     - 1,182
+   * - 4
+     - ``place-channelizer``, ``floorplan-check``, ``equivalence-channelizer``,
+       ``early-channelizer``, ``early-detector``, ``early-cca_top``
+     - 37, 3, 26, 507, 191, 167
+
+The top's mutants (55 drawn) run the bench side by side, as many as the
+thread count allows, and so do the 12 timing sessions of the channelizer's
+early run (three modes at three corners, and an audit per mode at SS). Lanes
+1 and 2 had time to spare.
+
+The lanes now have thread counts of their own, 2, 2, 5 and 3, 12 in all,
+and ``early-cca_top`` moved from lane 4 to lane 2. No step was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - before (s, measured)
+     - after (s, estimate)
+   * - 1
+     - 501
+     - 501
+   * - 2
+     - 263
+     - 430
+   * - 3
+     - 1,182
+     - about 620
+   * - 4
+     - 931
+     - about 530
+
+The estimates scale the parallel parts by the thread count. They were not
+measured, because a run of the new lanes side by side needs 12 threads. The
+next CI run will show the real figure.
