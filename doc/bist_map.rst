@@ -30,175 +30,175 @@ runs read (3ff3f00 for the partitions, 59a16cf for the top).
      - macro instance
      - macro, use
      - words tested
-     - bench run that shows the bit
+     - runs that show the bit
    * - 0
      - ``u_bist_pipeline0``
      - ``u_channelizer0/u_delay_line_collar``
      - ``u_channelizer0/u_delay_line/u_macro``
      - ``fakeregfile_64x64``, delay line
      - 0 to 63
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 1
      - ``u_bist_pipeline0``
      - ``u_channelizer0/u_lag_collar``
      - ``u_channelizer0/u_lag/u_macro``
      - ``fakeram7_256x32``, lag
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 2
      - ``u_bist_pipeline0``
      - ``u_channelizer0/u_product_bank0_collar``
      - ``u_channelizer0/u_product_bank0/u_macro``
      - ``fakeram_256x64``, product bank 0
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 3
      - ``u_bist_pipeline0``
      - ``u_channelizer0/u_product_bank1_collar``
      - ``u_channelizer0/u_product_bank1/u_macro``
      - ``fakeram_256x64``, product bank 1
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 4
      - ``u_bist_pipeline0``
      - ``u_channelizer0/u_correlation_sums_collar``
      - ``u_channelizer0/u_correlation_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 0 (C)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 5
      - ``u_bist_pipeline0``
      - ``u_channelizer0/u_power_sums_collar``
      - ``u_channelizer0/u_power_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 1 (P, E)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 6
      - ``u_bist_pipeline1``
      - ``u_channelizer1/u_delay_line_collar``
      - ``u_channelizer1/u_delay_line/u_macro``
      - ``fakeregfile_64x64``, delay line
      - 0 to 63
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 7
      - ``u_bist_pipeline1``
      - ``u_channelizer1/u_lag_collar``
      - ``u_channelizer1/u_lag/u_macro``
      - ``fakeram7_256x32``, lag
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 8
      - ``u_bist_pipeline1``
      - ``u_channelizer1/u_product_bank0_collar``
      - ``u_channelizer1/u_product_bank0/u_macro``
      - ``fakeram_256x64``, product bank 0
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 9
      - ``u_bist_pipeline1``
      - ``u_channelizer1/u_product_bank1_collar``
      - ``u_channelizer1/u_product_bank1/u_macro``
      - ``fakeram_256x64``, product bank 1
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 10
      - ``u_bist_pipeline1``
      - ``u_channelizer1/u_correlation_sums_collar``
      - ``u_channelizer1/u_correlation_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 0 (C)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 11
      - ``u_bist_pipeline1``
      - ``u_channelizer1/u_power_sums_collar``
      - ``u_channelizer1/u_power_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 1 (P, E)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 12
      - ``u_bist_pipeline2``
      - ``u_channelizer2/u_delay_line_collar``
      - ``u_channelizer2/u_delay_line/u_macro``
      - ``fakeregfile_64x64``, delay line
      - 0 to 63
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 13
      - ``u_bist_pipeline2``
      - ``u_channelizer2/u_lag_collar``
      - ``u_channelizer2/u_lag/u_macro``
      - ``fakeram7_256x32``, lag
      - 0 to 255
-     - ``bist_fault`` alone, ``bist_fault_all``
+     - ``bist_fault`` alone, ``bist_fault_all``, and the per-memory runs
    * - 14
      - ``u_bist_pipeline2``
      - ``u_channelizer2/u_product_bank0_collar``
      - ``u_channelizer2/u_product_bank0/u_macro``
      - ``fakeram_256x64``, product bank 0
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 15
      - ``u_bist_pipeline2``
      - ``u_channelizer2/u_product_bank1_collar``
      - ``u_channelizer2/u_product_bank1/u_macro``
      - ``fakeram_256x64``, product bank 1
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 16
      - ``u_bist_pipeline2``
      - ``u_channelizer2/u_correlation_sums_collar``
      - ``u_channelizer2/u_correlation_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 0 (C)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 17
      - ``u_bist_pipeline2``
      - ``u_channelizer2/u_power_sums_collar``
      - ``u_channelizer2/u_power_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 1 (P, E)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 18
      - ``u_bist_pipeline3``
      - ``u_channelizer3/u_delay_line_collar``
      - ``u_channelizer3/u_delay_line/u_macro``
      - ``fakeregfile_64x64``, delay line
      - 0 to 63
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 19
      - ``u_bist_pipeline3``
      - ``u_channelizer3/u_lag_collar``
      - ``u_channelizer3/u_lag/u_macro``
      - ``fakeram7_256x32``, lag
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 20
      - ``u_bist_pipeline3``
      - ``u_channelizer3/u_product_bank0_collar``
      - ``u_channelizer3/u_product_bank0/u_macro``
      - ``fakeram_256x64``, product bank 0
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 21
      - ``u_bist_pipeline3``
      - ``u_channelizer3/u_product_bank1_collar``
      - ``u_channelizer3/u_product_bank1/u_macro``
      - ``fakeram_256x64``, product bank 1
      - 0 to 255
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 22
      - ``u_bist_pipeline3``
      - ``u_channelizer3/u_correlation_sums_collar``
      - ``u_channelizer3/u_correlation_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 0 (C)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
    * - 23
      - ``u_bist_pipeline3``
      - ``u_channelizer3/u_power_sums_collar``
      - ``u_channelizer3/u_power_sums/u_macro``
      - ``fakeregfile_32x46``, running sums 1 (P, E)
      - 0 to 31
-     - ``bist_fault_all`` only, with all 24 bits
+     - ``bist_fault_all``, and alone in the per-memory runs
 
 Addresses above a memory's depth are ignored by its collar, so the smaller
 memories see the March order of their own words. The dual-port memories
@@ -236,9 +236,25 @@ fail.
      - every collar's flag reaches ``BIST_FAIL``
 
 All three pass in every whole sign-off run (3ff3f00 for the partitions,
-dceb4ee for the top). Only bit 13 is shown for its own memory. For the other
-23 memories the bench shows that some bit is set, but no run fails one
-memory alone, so a bit order other than the one above would pass as well.
-A run for each memory, with the pieces ``u_channelizer<c>.<instance>.`` and
-the mask of its bit, would show it. Sign-off allows the bench at most 12 runs, and 11 are
-used.
+dceb4ee for the top). Of these, only ``bist_fault`` shows a bit for its own
+memory, bit 13. For the other 23 memories the bench shows that some bit is
+set, but no run of it fails one memory alone, so a bit order other than the
+one above would pass as well. Sign-off allows the bench at most 12 runs, and
+11 are used, so the bench cannot take one run per memory.
+
+Per-memory runs
+~~~~~~~~~~~~~~~
+
+To show every bit alone, the testbench was compiled with the RTL and the
+SRAM models of 1fc4cf9 in Verilator, outside sign-off, and run once per
+memory with ``+test=bist_fault +sram_fault=u_channelizer<c>.<instance>.``
+and the mask of that memory's bit in the table above. All 24 runs end
+``BENCH PASS`` after a run of 2,646 cycles, each with only its own bit set
+in ``BIST_FAIL``. A control run with the lag memory of channelizer 0 and the
+mask of bit 0 fails as it must::
+
+   BENCH FAIL test=bist_fault cycle 3181: BIST_FAIL after the run: register 0x028 reads 0x00000002, expected 0x00000001
+
+These runs are not part of ``make signoff`` or CI, so they are not repeated
+by either. The clock gate cell ran on a plain latch model written for them,
+not on the kit's cell model.
