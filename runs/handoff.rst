@@ -26,7 +26,7 @@ channelizer failed on both, with exit code 1.
 Manifest
 --------
 
-``build/handoff/manifest.txt`` of commit 1fc4cf9, 34 files, sizes in
+``build/handoff/manifest.txt`` of commit 5ffeb9a, 34 files, sizes in
 bytes::
 
            1175  constraints/cca_top_bist.sdc
@@ -44,7 +44,7 @@ bytes::
             277  constraints/detector_shift.sdc
             754  constraints/margins.sdc
             332  constraints/sram_derates.sdc
-           8785  doc/bist_map.rst
+           9836  doc/bist_map.rst
           17159  doc/integration.rst
           21623  doc/interface.rst
           31308  doc/specification.rst

@@ -187,7 +187,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - n/a
      - n/a
      - n/a
-     - 1fc4cf9
+     - 5ffeb9a
    * - ci-lanes
      - all levels
      - CI lanes timed one at a time, 1,182 s for the longest
