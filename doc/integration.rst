@@ -367,8 +367,8 @@ behaviour":
 
 A configuration handshake cut by either reset restarts from the side that
 was reset. The testbench runs ``core_reset`` and ``apb_reset`` apply each
-reset alone in mid-traffic and access the block in the first cycle after it
-ends. Both pass in every whole sign-off run (3ff3f00, dceb4ee).
+reset alone during traffic, and both pass in every whole sign-off run
+(3ff3f00, dceb4ee).
 
 Test modes
 ----------
