@@ -26,7 +26,7 @@ channelizer failed on both, with exit code 1.
 Manifest
 --------
 
-``build/handoff/manifest.txt`` of commit 5ffeb9a, 34 files, sizes in
+``build/handoff/manifest.txt`` of commit 1bbb958, 34 files, sizes in
 bytes::
 
            1175  constraints/cca_top_bist.sdc
@@ -45,7 +45,7 @@ bytes::
             754  constraints/margins.sdc
             332  constraints/sram_derates.sdc
            9836  doc/bist_map.rst
-          17159  doc/integration.rst
+          17109  doc/integration.rst
           21623  doc/interface.rst
           31308  doc/specification.rst
        75333902  gds/cca_top.gds

@@ -187,7 +187,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - n/a
      - n/a
      - n/a
-     - 5ffeb9a
+     - 1bbb958
    * - ci-lanes
      - all levels
      - CI lanes timed one at a time, 1,182 s for the longest
