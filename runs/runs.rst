@@ -248,3 +248,23 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 3,915
      - 4d8a289
+   * - handoff
+     - all levels
+     - hand-off views copied from the routed levels and checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1bbb958
+   * - ci-lanes
+     - all levels
+     - CI lanes timed one at a time, 1,182 s for the longest
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 86499af
