@@ -84,7 +84,7 @@ def main():
     check_gds(handoff, partition_gds)
 
     # VIEWS
-    for name in PARTITIONS:
+    for name in LEVELS:
         read_text(os.path.join(handoff, "lef", f"{name}.lef"), rf"^MACRO {name}$")
         for corner, voltage in CORNERS.items():
             read_text(os.path.join(handoff, "lib", f"{name}_{corner}.lib"), rf"^\s*nom_voltage : {voltage}")

@@ -30,7 +30,7 @@ sram-markers: signoff-cca_top
 	  build/channelizer/final.def -- $(sram_lefs)
 
 # HAND-OFF
-# The views that chip integration takes: the top's GDS, the partitions' LEF
+# The views that chip integration takes: the top's GDS, every level's LEF
 # and Liberty at every corner, the final netlists and parasitics of every
 # level, the constraints of every mode, and the documents: the specification
 # with the partition budgets, the interface with its registers, the
@@ -41,12 +41,18 @@ sram-markers: signoff-cca_top
 handoff_dir := build/handoff
 PYTHON_EXE ?= python3
 
-handoff: route-cca_top abstracts
+# The top's own LEF and Liberty are for the chip, and nothing here reads them.
+top_views = $(addprefix build/abstracts/cca_top,.lef _ss.lib _tt.lib _ff.lib)
+
+$(foreach corner,ss tt ff,build/abstracts/cca_top_$(corner).lib): build/abstracts/cca_top_%.lib: \
+  $(foreach p,$(PARTITIONS),build/abstracts/$(p)_%.lib)
+
+handoff: route-cca_top abstracts $(top_views)
 	rm -rf $(handoff_dir)
 	mkdir -p $(handoff_dir)/gds $(handoff_dir)/lef $(handoff_dir)/lib $(handoff_dir)/netlist \
 	  $(handoff_dir)/spef $(handoff_dir)/constraints $(handoff_dir)/doc
 	cp build/cca_top/final.gds $(handoff_dir)/gds/cca_top.gds
-	for level in $(PARTITIONS); do \
+	for level in $(LEVELS); do \
 	  cp build/abstracts/$$level.lef $(handoff_dir)/lef/ && \
 	  cp build/abstracts/$${level}_ss.lib build/abstracts/$${level}_tt.lib build/abstracts/$${level}_ff.lib \
 	    $(handoff_dir)/lib/ || exit 1; \
