@@ -119,12 +119,13 @@ Chip bumps
 
 The top's IR analysis assumes that the chip's bump array feeds the block
 from above, with one source point a bump on the nearest M9 strap of its
-net. The pattern below is that of ``signoff/cca_top_bumps.toml``, which
-``signoff/bump_sources.py`` writes from the placed DEF. The chip's bump map
-may still change, and both rails are then to get the same number of points.
-After such a change the script is run again (its pitch and first bump are
-set at its head), the top's IR check is repeated, and the table and the
-measured drops below are replaced.
+net. Each rail is on a 50 um pitch, VSS offset by half a pitch in both
+directions, and the pair is centred on the die with as many columns and
+rows as it holds, so both rails get the same number of points. The pattern
+below is that of ``signoff/cca_top_bumps.toml``, which
+``signoff/bump_sources.py`` writes from the placed DEF. If the chip's bump
+map differs, the script is changed to it and run again, the top's IR check
+is repeated, and the table and the measured drops below are replaced.
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +136,15 @@ measured drops below are replaced.
      - columns x rows
      - points
    * - VDD
-     - 25, 25
+     - 23.05, 3.06
      - 50
-     - 7 x 5 (x = 25 to 325, y = 25 to 225)
+     - 7 x 5 (x = 23.05 to 323.05, y = 3.06 to 203.06)
      - 35
    * - VSS
-     - 50, 50
+     - 48.05, 28.06
      - 50
-     - 7 x 4 (x = 50 to 350, y = 50 to 200)
-     - 28
+     - 7 x 5 (x = 48.05 to 348.05, y = 28.06 to 228.06)
+     - 35
 
 IR drop
 ~~~~~~~
