@@ -12,7 +12,9 @@ SIGNOFF_JOBS ?= 8
 $(addprefix signoff-,$(LEVELS)): signoff-%: route-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$*
 
-signoff-cca_top: signoff-channelizer signoff-detector
+# The top's run reads the partitions' views at every corner, which its
+# layout alone does not build.
+signoff-cca_top: signoff-channelizer signoff-detector abstracts
 
 own-checks: route-cca_top
 	$(MAKE) scan-shift SCAN_STAGE=final
