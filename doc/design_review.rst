@@ -168,7 +168,9 @@ Findings
      - The top's whole sign-off runs, which load each partition instance
        with its own run's power (42.24 mW a channelizer, 2.37 mW the
        detector). The first read 2.13% on VSS, and with denser M8 and M9
-       straps the second read 1.82%.
+       straps the second read 1.82%. With both bump arrays centred on the
+       die, 35 points each, the release run reads 1.48% (42.15 mW and
+       2.35 mW loaded).
    * - S6
      - An APB transfer started just before ``presetn`` rises is either lost
        or answered by a register file still in reset, and can hang the bus.

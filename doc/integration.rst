@@ -8,11 +8,11 @@ registers, which the interface specification gives in its sections
 "Top-level ports" and "Register file". The hand-off views themselves are
 listed in ``runs/handoff.rst``.
 
-Every figure names the run and commit that made it, as in ``runs/``. The
-layout figures come from the routed top of 59a16cf, which the later whole
-runs of the top (85a2d8d, dceb4ee) signed off unchanged. The block is not
-signed off: its last whole run ends ``SIGNOFF OPEN`` on one tool item of the
-top's DRC over the kit's SRAMs, which have no layout.
+Every figure names the run and commit that made it, as in ``runs/``. Unless
+another is named, the figures come from the release run of 1.0, one
+``make signoff`` from a fresh clone of 1d800e5 (``runs/release-1.0.rst``).
+The block is not signed off: the top's whole run ends ``SIGNOFF OPEN`` on
+one tool item of its DRC over the kit's SRAMs, which have no layout.
 
 Outline and pins
 ----------------
@@ -41,7 +41,7 @@ Every signal pin is a 0.024 x 0.084 um M5 shape on the north or south edge.
 The east and west edges have no pins. Within each group below, the bit order
 along the edge is the one the pin placer chose, so the positions of single
 bits must be taken from the pin shapes and labels of the GDS. The ranges are
-those of the routed top (59a16cf).
+those of the routed top of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +52,11 @@ those of the routed top (59a16cf).
      - placement
    * - ``rx0_*``
      - south
-     - 29.96 to 59.72
+     - 30.06 to 59.72
      - under ``u_channelizer0``
    * - ``rx1_*``
      - south
-     - 105.23 to 135.76
+     - 105.42 to 135.76
      - under ``u_channelizer1``
    * - ``rx2_*``
      - south
@@ -166,27 +166,27 @@ includes the partitions' current.
      - limit
      - run, commit
    * - ``channelizer``
-     - 42.24 each
+     - 42.15 each
      - 0.39% (2.74 mV)
-     - 0.38% (2.63 mV)
+     - 0.39% (2.75 mV)
      - 0.5%
-     - whole-signoff, 3ff3f00
+     - release-1.0, 1d800e5
    * - ``detector``
-     - 2.37
-     - 0.11% (0.77 mV)
-     - 0.10% (0.69 mV)
+     - 2.35
+     - 0.11% (0.75 mV)
+     - 0.10% (0.73 mV)
      - 0.5%
-     - whole-signoff, 3ff3f00
+     - release-1.0, 1d800e5
    * - ``cca_top``
-     - 173.2 in all, partitions included
-     - 1.01% (7.05 mV)
-     - 1.82% (12.8 mV)
+     - 172.7 in all, partitions included
+     - 0.92% (6.42 mV)
+     - 1.48% (10.3 mV)
      - 2.0%
-     - whole-signoff, 85a2d8d and dceb4ee
+     - release-1.0, 1d800e5
 
-The worst sum is 2.20% on VSS (top and channelizer), against 2.5%. The
-worst VSS point lies at the south edge of the west channelizer, where the
-lowest row of VSS bumps is 50 um up. A bump pattern that is coarser there,
+The worst sum is 1.87% on VSS (top and channelizer), against 2.5%. The
+worst points of both rails lie inside the west channelizers, between the
+rows of bumps. A bump pattern that is coarser there,
 or a feed from the side, needs the top's IR analysis to be run again.
 
 Clocks
@@ -212,7 +212,7 @@ Every port budget counts from the mean clock arrival at the block's port
 registers. The block's insertion delay is therefore not part of the budget,
 and the chip must balance its clock to the block's port registers, not to
 the ``clk`` pin. Sign-off reads these arrivals after the pin, with extracted
-parasitics (dceb4ee):
+parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +222,13 @@ parasitics (dceb4ee):
      - mean at SS, TT, FF (ps)
      - spread at SS (ps)
    * - ``clk``
-     - 137 (141 in ``shift``)
-     - 408.7, 308.3, 250.1
-     - 12.4 in ``func`` and ``bist``, 22.7 in ``shift``
+     - 137 (140 in ``shift``)
+     - 405.4, 303.3, 244.4
+     - 19.3 in ``func`` and ``bist``, 22.6 in ``shift``
    * - ``pclk``
      - 114
-     - 246.5, 186.4, 151.2
-     - 2.7
+     - 219.7, 167.9, 137.6
+     - 6.5
 
 Each partition builds its own tree from its ``clk`` pin, and its timing
 view gives that tree as the pin's clock tree path. The top's tree is
@@ -260,11 +260,11 @@ that the tree left early.
 The view figures are those at zero input slew, from the partitions' SS
 views (3ff3f00), and the arrivals are the tree stage's estimates on
 placement parasitics (59a16cf). Flat timing with extracted parasitics of all
-three levels then decides. It reads the top's port registers of each clock
-within 21.3 ps (``clk``) and 3.3 ps (``pclk``) at SS, against 30 ps
-(whole-signoff, 59a16cf). Inside the partitions, sign-off reads the port
-registers at 217.5 ps mean within 12.5 ps (channelizer) and at 171.4 ps
-within 11.0 ps (detector) at SS, 3ff3f00.
+three levels then decides. In the release run it reads the top's port
+registers of each clock within 22.8 ps (``clk``) and 7.3 ps (``pclk``) at
+SS, against 30 ps. Inside the partitions, sign-off reads the port registers
+at 216.8 ps mean within 11.6 ps (channelizer) and at 171.7 ps within
+11.4 ps (detector) at SS.
 
 Partition budgets
 -----------------
@@ -325,8 +325,7 @@ the test pins and on each scan port in the clock of the register it meets.
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 3 fF load. The partitions' Liberty views are written from the same
 constraints without the driver, which would otherwise be counted into every
-arc. Flat timing of the metric path reads +491.6 ps over 340 paths at SS
-(whole-signoff, 59a16cf).
+arc. Flat timing of the metric path reads +463.5 ps over 340 paths at SS.
 
 Resets
 ------
@@ -368,8 +367,8 @@ behaviour":
 
 A configuration handshake cut by either reset restarts from the side that
 was reset. The testbench runs ``core_reset`` and ``apb_reset`` apply each
-reset alone during traffic, and both pass in every whole sign-off run
-(3ff3f00, dceb4ee).
+reset alone during traffic, and both pass in every whole sign-off run,
+the release run's included.
 
 Test modes
 ----------
@@ -417,15 +416,15 @@ output, so a chain with an odd number of flops inverts.
    * - 7:0, 15:8, 23:16, 31:24
      - ``u_channelizer0`` to ``u_channelizer3``
      - 8 each
-     - 477 to 478
+     - 459 to 488
    * - 35:32
      - ``u_detector``
      - 4
-     - 551 to 552
+     - 533 to 573
    * - 38:36
      - ``cca_top`` own
      - 3
-     - 291 to 292
+     - 287 to 297
 
 Within each level, chain k of the level uses bit k of the level's range.
 The top's chain on bit 36 holds its ``pclk`` flops first and then ``clk``
@@ -435,7 +434,9 @@ and is open while that clock is low, so that the shift has no hold race
 between the domains. No other chain crosses a clock, and the partitions
 have no lockup latches. All 39 chains shift a pattern end to end on the
 routed netlists, with the lengths and polarities above (``make scan-shift
-SCAN_STAGE=final``, whole-signoff, 59a16cf). The scan ports are timed in
+SCAN_STAGE=final`` in the release run). Within each clock's part of a
+chain the flops follow the clock tree's leaves, so that neighbours share a
+leaf where they can. The scan ports are timed in
 ``shift`` with 0.60 of the 10 ns period on each side, and are left untimed
 in ``func`` and ``bist``, where ``scan_en`` is 0.
 
@@ -473,8 +474,8 @@ views, so it is an estimate:
 
 - all timing through an SRAM pin, at every corner, because the same typical
   view stands in for SS and FF with a derate of 10%: the SRAM pin slack
-  (+313.7 ps at the inputs and +524.7 ps at the outputs, flat, 59a16cf), the
-  channelizer's setup WNS (+8.1 ps in the flow, +16.1 ps at sign-off), and
+  (+274.0 ps at the inputs and +525.5 ps at the outputs, flat), the
+  channelizer's setup WNS (+39.6 ps in the flow, +47.3 ps at sign-off), and
   the closure of ``bist`` at 1.0625 GHz
 - the power and IR drop of the channelizers and of the top, which load each
   SRAM with its typical Liberty power and the specification's full-rate

@@ -64,3 +64,46 @@ and ``early-cca_top`` moved from lane 4 to lane 2. No step was dropped.
 The estimates scale the parallel parts by the thread count. They were not
 measured, because a run of the new lanes side by side needs 12 threads. The
 next CI run will show the real figure.
+
+CI at the release
+-----------------
+
+``.ci/run`` ran in a fresh clone of 1d800e5 with an empty ``HOME``, on an
+otherwise idle machine, after the release run had ended. It passed 10 of
+10 steps in 529 s, against the aim of 20 minutes::
+
+   ci function-detector        passed in 295 s
+   ci early-cca_top            passed in 129 s
+   ci function-channelizer     passed in 515 s
+   ci function-cca_top         passed in 528 s
+   ci: 10 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - threads
+     - steps (s)
+     - lane (s)
+   * - 1
+     - 2
+     - ``model`` 2, ``function-channelizer`` 515
+     - 517
+   * - 2
+     - 2
+     - ``function-detector`` 295, ``early-cca_top`` 129
+     - 424
+   * - 3
+     - 5
+     - ``function-cca_top`` 528
+     - 528
+   * - 4
+     - 3
+     - ``place-channelizer`` 31, ``floorplan-check`` 3,
+       ``equivalence-channelizer`` 21, ``early-channelizer`` 336,
+       ``early-detector`` 106
+     - 497
+
+The lanes now end within 111 s of each other. The earlier figures were
+taken on a loaded machine, so the gain of the thread counts alone is not
+separated from the quieter machine here.

@@ -3,10 +3,10 @@ Hand-off views
 
 ``make handoff`` copies the views that chip integration takes from the
 routed levels into ``build/handoff``, checks them, and writes
-``build/handoff/manifest.txt`` with each file and its size. It ran on the
-current build of every level, the routed levels of the whole sign-off runs
-(partitions 3ff3f00, top 59a16cf). Every stage found its inputs unchanged,
-so it only copied, in 15 s::
+``build/handoff/manifest.txt`` with each file and its size. The manifest
+below is that of the release run, made in its clone of 1d800e5 right after
+``make signoff``, so every stage found its inputs unchanged and only the
+top's own LEF and Liberty were written::
 
    make handoff THREADS=8
 
@@ -16,17 +16,24 @@ top's GDS with KLayout and fails unless ``cca_top`` is the only top cell,
 each partition's cell is placed as often as the top instantiates it, and
 that cell holds exactly the instances and shapes of the partition's own GDS::
 
-   handoff: channelizer in the top's GDS, 4 placed, 335697 instances and 238696 shapes as in its own GDS
-   handoff: detector in the top's GDS, 1 placed, 142385 instances and 109809 shapes as in its own GDS
-   handoff: 34 files in build/handoff/manifest.txt
+   handoff: channelizer in the top's GDS, 4 placed, 335746 instances and 239761 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 137532 instances and 107227 shapes as in its own GDS
+   handoff: 38 files in build/handoff/manifest.txt
 
 A copy with one Liberty view removed and the detector's GDS given for the
 channelizer failed on both, with exit code 1.
 
+The top's own LEF and Liberty (``cca_top.lef``, ``cca_top_ss.lib``,
+``cca_top_tt.lib``, ``cca_top_ff.lib``) are written as the partitions'
+are, from the routed top with the partitions' views of the same corner.
+The writer warns that it leaves out path exceptions with -through or -to,
+so the model may be tighter than the block. The clone's tree was
+``1d800e5-dirty`` only because the run had rewritten ``runs/signoff.csv``.
+
 Manifest
 --------
 
-``build/handoff/manifest.txt`` of commit 1bbb958, 34 files, sizes in
+``build/handoff/manifest.txt`` of the release run, 38 files, sizes in
 bytes::
 
            1175  constraints/cca_top_bist.sdc
@@ -45,24 +52,28 @@ bytes::
             754  constraints/margins.sdc
             332  constraints/sram_derates.sdc
            9836  doc/bist_map.rst
-          17109  doc/integration.rst
+          17231  doc/integration.rst
           21623  doc/interface.rst
-          31308  doc/specification.rst
-       75333902  gds/cca_top.gds
-         535551  lef/channelizer.lef
-        1760392  lef/detector.lef
-         403497  lib/channelizer_ff.lib
-         388971  lib/channelizer_ss.lib
-         400016  lib/channelizer_tt.lib
-        1242950  lib/detector_ff.lib
-        1252758  lib/detector_ss.lib
-        1247072  lib/detector_tt.lib
-         635175  netlist/cca_top.v
-        3192512  netlist/channelizer.v
-        1424284  netlist/detector.v
-        6841634  spef/cca_top.spef
-       24301338  spef/channelizer.spef
-       10586900  spef/detector.spef
+          31905  doc/specification.rst
+       75111852  gds/cca_top.gds
+        1673041  lef/cca_top.lef
+         615038  lef/channelizer.lef
+        1692614  lef/detector.lef
+        1750016  lib/cca_top_ff.lib
+        1716636  lib/cca_top_ss.lib
+        1715708  lib/cca_top_tt.lib
+         380957  lib/channelizer_ff.lib
+         371351  lib/channelizer_ss.lib
+         384503  lib/channelizer_tt.lib
+        1240618  lib/detector_ff.lib
+        1253099  lib/detector_ss.lib
+        1245898  lib/detector_tt.lib
+         623158  netlist/cca_top.v
+        3116100  netlist/channelizer.v
+        1345256  netlist/detector.v
+        7287179  spef/cca_top.spef
+       24377741  spef/channelizer.spef
+       10239681  spef/detector.spef
 
 Views read again
 ----------------
@@ -110,6 +121,10 @@ the tools that use them. The others are only written.
      - yes, every stage of every level
      - yes, every mode of every level
      - yes, flat timing
+   * - ``lef/cca_top.lef``, ``lib/cca_top_*.lib``
+     - no
+     - no
+     - no, only the hand-off check reads them
    * - ``doc/*.rst``
      - no
      - no
@@ -122,9 +137,8 @@ sign-off reads it for each partition macro.
 Open points
 -----------
 
-- The top has no LEF or Liberty of its own. The chip needs both to place
-  ``cca_top`` and to time it from outside, and neither is built yet. Its pin
-  positions are only in the GDS and the routed DEF.
+- The top's own LEF and Liberty are built, but no tool here reads them
+  back, so they were checked only for their macro name and corner.
 - The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
   which the sign-off command installs. A reader without it cannot load them.
   They also source their shared files as ``constraints/NAME``, so they must

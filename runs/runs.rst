@@ -268,3 +268,53 @@ clocks and placement parasitics. Each run has a record beside this table.
      - n/a
      - n/a
      - 86499af
+   * - release-1.0
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - +39.6 (sign-off +47.3)
+     - 0
+     - +15.1 (sign-off +14.3)
+     - none reported
+     - 0
+     - 3,830.2
+     - 1d800e5
+   * - release-1.0
+     - detector
+     - whole sign-off, SIGNOFF PASS
+     - +29.1 (sign-off +39.6)
+     - 0
+     - +15.0 (sign-off +14.6)
+     - none reported
+     - 0
+     - 1,801.8
+     - 1d800e5
+   * - release-1.0
+     - cca_top
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc
+     - +153.3 (sign-off +155.5; flat +29.1)
+     - 0
+     - +15.1 (sign-off +14.6; flat +8.5)
+     - none reported
+     - M4.W.3 5,213 on the SRAMs
+     - 804.9 (own logic)
+     - 1d800e5
+   * - bump-map
+     - cca_top
+     - ir alone on the centred bump map, VSS 1.48%
+     - not run
+     - not run
+     - not run
+     - n/a
+     - not run
+     - n/a
+     - 5bc20a5
+   * - drc-seeds
+     - every level
+     - drc alone with seeds 1 and 2
+     - not run
+     - not run
+     - not run
+     - n/a
+     - M4.W.3 at the top only, on the SRAMs
+     - n/a
+     - 86499af

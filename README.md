@@ -13,83 +13,106 @@ BIST on all 24 SRAMs and full scan. It has two hardened partitions,
 
 ![cca_top routed](doc/images/cca_top_routed.png)
 
-The top as routed on the views of its routed partitions: four channelizers
-in a row along the south edge under their chain pins, the detector in the
-north band with the metric buses entering its south edge, and the PLL
-keep-out on the east edge, which only the M8 and M9 supply straps cross.
+The top of the release run as routed on the views of its routed
+partitions: four channelizers in a row along the south edge under their
+chain pins, the detector in the north band with the metric buses entering
+its south edge, and the PLL keep-out on the east edge, which only the M8
+and M9 supply straps cross.
 
 ## Status
 
-The design is **not signed off**. Both partitions end `SIGNOFF PASS` in
-their whole runs, and the top's last whole run (dceb4ee) ends
-`SIGNOFF OPEN`: 28 checks pass, and `drc` is open on one tool item in
-`signoff/pending`. The kit's SRAMs have no layout, so the top's DRC counts
-the M4 pads of the supply vias onto their pins, which the partitions' own
-runs leave out, and `make sram-markers` checks that every such marker lies
-on an SRAM. Every level reaches GDS with 0 router markers, and flat timing
-of all three routed levels together is positive in every mode and corner.
-RTL freeze is declared below.
+This commit is **release 1.0**. Its figures come from one `make signoff`
+from a fresh clone of 1d800e5, recorded in `runs/release-1.0.rst`;
+this commit differs from that one only in its documents, pictures and
+records (`README.md`, `doc/`, `runs/`) and in the text of the row in
+`signoff/pending`.
 
-| target (specification) | measured | run, commit |
+The design is **not signed off**. Both partitions end `SIGNOFF PASS`
+(channelizer 29 checks, detector 27). The top ends `SIGNOFF OPEN`:
+28 checks pass, and `drc` is open on one tool item, listed in
+`signoff/pending`. The kit ships its SRAMs without layout. Sign-off takes a
+level's own black-box SRAMs as their LEF pins, but not the SRAMs inside a
+partition's GDS at the top, so the top's DRC counts 5,213 M4 pads of the
+supply vias onto their pins (rule M4.W.3), all inside the 24 SRAM outlines,
+which `make sram-markers` checks. Drawing the LEF's pin shapes in the SRAM
+cells was tried and breaks M4.S.2 at the pin edges (`runs/sram-pins.rst`).
+
+| target (specification) | measured | run |
 |---|---|---|
-| core clock 1.0625 GHz (941 ps), SS, 5% OCV | flat setup WNS `func` SS +8.1 ps, `bist` SS +8.1 ps, `shift` SS +499.0 ps; sign-off: channelizer +16.1 ps, detector +54.4 ps, top +169.2 ps | whole-signoff, 59a16cf, 85a2d8d; 3ff3f00 |
-| hold at FF (and SS) | flat hold WNS +13.3 ps at FF in every mode; sign-off: channelizer +13.4 ps, detector +13.4 ps, top +13.0 ps | same runs |
-| utilization at RTL freeze: channelizer 53%, detector 58% | 53.2%, 58.6% on the floorplan | whole-signoff, 59a16cf |
-| SLVT at most 28% of cells | 15.8% of the 125,906 cells of the routed design | whole-signoff, 59a16cf |
-| about 128,000 cells | 98,939 synthesized at `TAPS` = 12 (4 x 21,919, 8,925 and 2,338), the nearest legal size; the planned size is corrected to it | first-synthesis, 08cdfbe; whole-signoff, 3ff3f00 |
-| latency at most 160 cycles | 142 worst over the bench runs, 132 in the workload | bench, 8379c36 |
-| one sample in three cycles | 3.00 measured | bench, 8379c36 |
-| BIST of 24 macros under 50,000 cycles | 2,646 cycles, per-macro status over APB | bench, 8379c36 |
-| 50 ps setup slack at every SRAM pin, BIST in place | worst +313.7 ps over 1,536 input pins, `func` SS, flat | whole-signoff, 59a16cf |
-| metric path in one cycle | 340 paths register to register, worst slack +491.6 ps | whole-signoff, 59a16cf |
-| port registers of a clock within 30 ps | `clk` 21.3 ps, `pclk` 3.3 ps (flat, SS) | whole-signoff, 59a16cf |
-| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 477-478, detector 4 x 551-552, top 3 x 291-292; all 39 chains shift end to end on the routed netlists | whole-signoff, 59a16cf |
-| every flop known after reset | 18,363 of 18,363 flop bits known, no control output unknown | whole-signoff, 59a16cf |
-| keep-out, pin sides, macro orientation | floorplan check passes on every placed level | floorplan-check, 33e60a4 |
-| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.39%, detector 0.11%, top 1.82% (VSS) and 1.01% (VDD) with the partitions loaded at their own runs' power | whole-signoff, 3ff3f00, 59a16cf |
-| coverage 90% of lines and branches | 98.2% of lines, 95.7% of branches (top bench over all modules) | whole-signoff, 85a2d8d |
+| core clock 1.0625 GHz (941 ps), SS, 5% OCV | sign-off setup WNS: channelizer +47.3 ps, detector +39.6 ps, top +155.5 ps; flat `func` and `bist` SS +29.1 ps, `shift` SS +500.8 ps | release-1.0 |
+| hold at FF (and SS) | sign-off hold WNS: channelizer +14.3 ps, detector +14.6 ps, top +14.6 ps; flat +8.5 ps at FF in `func` and `bist`, +7.7 ps in `shift` | release-1.0 |
+| utilization at RTL freeze: channelizer 53%, detector 58% | 53.2%, 58.6% on the floorplan | release-1.0 |
+| die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-1.0 |
+| SLVT at most 28% of cells | 19.1% of the 120,298 cells of the routed design | release-1.0 |
+| about 128,000 cells | 98,939 synthesized at `TAPS` = 12 (4 x 21,919, 8,925 and 2,338), the nearest legal size; the planned size is corrected to it | first-synthesis; release-1.0 |
+| latency at most 160 cycles | 142 worst over the bench runs, 132 in the workload | release-1.0 |
+| one sample in three cycles | 3.00 measured | release-1.0 |
+| BIST of 24 macros under 50,000 cycles | 2,646 cycles, per-macro status over APB | release-1.0 |
+| 50 ps setup slack at every SRAM pin, BIST in place | worst +274.0 ps over 1,536 input pins, +525.5 ps over 1,264 outputs, `func` SS, flat | release-1.0 |
+| metric path in one cycle | 340 paths register to register, worst slack +463.5 ps | release-1.0 |
+| port registers of a clock within 30 ps | `clk` 22.8 ps, `pclk` 7.3 ps (flat, SS) | release-1.0 |
+| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 459-488, detector 4 x 533-573, top 3 x 287-297; all 39 chains shift end to end on the routed netlists | release-1.0 |
+| every flop known after reset | 18,363 of 18,363 flop bits known, no control output unknown | release-1.0 |
+| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.39% (VDD) and 0.39% (VSS), detector 0.11% and 0.10%, top 0.92% (VDD) and 1.48% (VSS) with the partitions loaded at their own runs' power | release-1.0 |
+| coverage 90% of lines and branches | 98.2% of lines, 95.7% of branches (top bench over all modules) | release-1.0 |
+| power | channelizer 42.15 mW, detector 2.35 mW, top 172.7 mW in all with the partitions, on the workload at TT | release-1.0 |
 
 Open and thin points:
 
-- `drc` at the top, the tool item above, which only a layout of the kit's
-  SRAMs or a DRC window rule that leaves nested macros out would settle.
-- The channelizer's setup margin is +41.8 ps in the flow and +52.1 ps in
-  sign-off's timing checks (channelizer-setup), on the FFT twiddle's
-  constant products. The flat and top figures above predate it: they read
-  8.1 ps of minimum-period slack at the channelizers' clock pins, and the
-  top has not been rebuilt on the new abstracts.
-- The top's VSS drop is 1.82% against 2.0%. The VSS bump array has 28
-  points on the die against 35 for VDD.
-- Most of the partitions' hold buffers sit on scan shift paths
-  (channelizer-first-route).
+- `drc` at the top, the tool item above.
+- Flat hold at FF is +8.5 ps (`func`, `bist`) and +7.7 ps (`shift`), on the
+  top's `cca_word` outputs, whose budget refers to a channelizer's clock
+  leaf. The top's own sign-off reads +14.6 ps at its worst.
+- The detector's setup margin fell from +54.4 ps to +39.6 ps with the scan
+  chains in leaf order, on a different functional path.
+- The SRAM figures rest on the kit's abstract, typical-only SRAM views
+  (derated by 10%), so they are estimates.
+- The hand-off constraints take the port budgets from sign-off's helper
+  for the tree's mean arrival, so they need the `signoff` command to load
+  (`runs/handoff.rst`).
 
-Figures come from the runs recorded in `runs/`, at the commits named. The
-SRAM figures rest on the kit's abstract, typical-only SRAM views (derated
-by 10%), so they are estimates.
+Figures come from the release run unless the run column names another
+record in `runs/`. RTL freeze is declared at commit 8379c36: `TAPS` = 12,
+21,925 cells per channelizer, 8,925 in the detector and 2,343 of the top's
+own, 98,968 in all. The outlines that the utilization targets give are
+65.34 x 164.16 um for the channelizer and 113.67 x 23.76 um for the
+detector, and the die is 371.09 x 231.12 um (85,767 um2, 1.61 : 1). After
+the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
-RTL freeze is declared at commit 8379c36: `TAPS` = 12, 21,925 cells per
-channelizer, 8,925 in the detector and 2,343 of the top's own, 98,968 in
-all. The outlines that the utilization targets give are 65.34 x 164.16 um
-for the channelizer and 113.67 x 23.76 um for the detector, and the die is
-371.09 x 231.12 um (85,767 um2, 1.61 : 1). After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+## Release 1.0
+
+The release holds the RTL and testbench, the constraints of every level and
+mode, the flow from synthesis through scan, floorplan, power grid,
+placement, clock tree, routing and the ECO stage to GDS, the sign-off
+configurations, and the documents: the specification, the interface, the
+integration notes and the BIST map. `make handoff` builds the views that
+chip integration takes (`runs/handoff.rst`). Open at the release are the
+items above.
+
+To rebuild it, clone this commit with an empty build folder and run
+
+    make signoff THREADS=8
+    make handoff THREADS=8
+
+The layout stages keep their thread count in their hashes, so a rebuild at
+8 threads repeats the release's layouts.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes, pictures |
+| `doc/` | specification, interface, design review, integration notes, BIST map, pictures |
 | `model/` | bit-exact reference model in Python and the coefficient generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the SRAM macros |
 | `tb/`, `tests/` | top-level testbench, its cases and their generator, own simulations |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout stages (OpenROAD Tcl) |
-| `checks/` | CI steps and the floorplan and scan check |
+| `checks/` | CI steps, the floorplan and scan check, the hand-off check |
 | `signoff/` | sign-off configurations; the limits files are the specification's |
 | `runs/` | run table and records |
 | `tools/` | tool commands, the synthesis script and tool versions; see `tools/README.rst` |
-
 ## Building and testing
 
 The flow needs the tools listed in `tools/README.rst`, OpenROAD, KLayout,
@@ -104,7 +127,8 @@ It runs the model tests, the functional sign-off checks (lock, design,
 bench, mutants) at every level, the channelizer's flow through placement
 with its checks, the floorplan and scan check, the equivalence proof of the
 placed channelizer and the early sign-off of every level, and ends with a
-count of passed and failed steps.
+count of passed and failed steps. At the release it passed 10 of 10 steps
+in 529 s in a fresh clone (`runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
