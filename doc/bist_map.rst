@@ -19,7 +19,8 @@ hierarchy inside a partition is flattened with dots: memory
 ``build/cca_top/final.v``, and its fail flag is the flop
 ``u_lag_collar.bist_fail``. Every macro instance and collar flag below was
 found under these names in the routed netlists that the whole sign-off
-runs read (3ff3f00 for the partitions, 59a16cf for the top).
+runs read (3ff3f00 for the partitions, 59a16cf for the top), and again in
+those of the release run (1d800e5).
 
 .. list-table::
    :header-rows: 1
