@@ -79,3 +79,19 @@ run on it. The tool row for M4.W.3 stays in ``signoff/pending``, and
 ``make sram-markers`` stays with it. Only a layout of the kit's SRAMs, or a
 DRC window rule that leaves the partitions' macros out as the partitions'
 own runs do, would settle the item.
+
+Second try with sign-off 1.6d
+-----------------------------
+
+The tool row was tried again on the release layout, rebuilt from 72e00eb
+at 8 threads, with one run of the DRC alone::
+
+   signoff run signoff/cca_top.toml --only drc -j 8 --out build/signoff-retry/cca_top
+
+It read the same count on the same 183 of 912 windows, in 1,657 s::
+
+   OPEN  drc          3 of 4 items passed, 1657 s
+           fail rule/M4.W.3: 5213 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (165.19, 169.15) in cca_top, ...
+           note: 245407 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The row stays as it was.
