@@ -620,6 +620,12 @@ boundary.
 
 A handshake cut by either reset restarts cleanly from the side that reset.
 
+A core reset acts in full however short it is. ``rst_n`` low at a single
+rising edge of ``clk`` clears the same state as a long reset and is followed
+by the same zero-fill, so the words after it are those of zero memories. The
+synchronizer and the register stages delay the reset but keep its length in
+cycles.
+
 BIST
 ----
 

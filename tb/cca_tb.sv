@@ -911,6 +911,7 @@ module cca_tb;
     expect_register(BIST_STATUS_ADDRESS, 32'h0, "BIST_STATUS after the core reset");
     expect_register(BIST_FAIL_ADDRESS, 32'h0, "BIST_FAIL after the core reset");
     run_stream("powerup", PACE_THREE, 1'b0);
+    short_core_resets("powerup");
   endtask
 
   // +sram_fault names the faulty memories and +fault_mask gives their bits in the BIST map.
@@ -941,6 +942,42 @@ module cca_tb;
       fail("the two core reset cases must share one configuration");
     play(PACE_THREE);
     await_words();
+  endtask
+
+  // SHORT CORE RESETS
+  // rst_n falls for one clk cycle in mid-traffic, at two adjacent cycles of
+  // a sample slot, so that the pipeline holds its samples at different
+  // stages. The case is then played again and must match the model from zero
+  // memories, on the configuration that the core asks for again.
+  localparam int SHORT_RESET_LAUNCH = 16 * 4 + 5;
+
+  task automatic single_cycle_core_reset(input int offset);
+    wait (launches == SHORT_RESET_LAUNCH);
+    repeat (offset) @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_released_cycle = cycle;
+    stop_player = 1'b1;
+  endtask
+
+  task automatic short_core_resets(input string name);
+    for (int offset = 0; offset < 2; offset++) begin
+      load_case(name);
+      checking = 1'b0;
+      launches = 0;
+      fork
+        play(PACE_THREE);
+        single_cycle_core_reset(offset);
+      join
+
+      // Core status reaches STATUS through the crossing, as the reads in a long reset allow for
+      repeat (4) @(negedge pclk);
+      await_ready(1'b1);
+      load_case(name);
+      play(PACE_THREE);
+      await_words();
+    end
   endtask
 
   task automatic test_apb_reset();
