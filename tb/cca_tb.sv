@@ -921,6 +921,38 @@ module cca_tb;
       fail("the bist_fault run needs +fault_mask=HEX, the BIST map bits of the faulty memories");
     start(1'b1);
     run_bist(fault_mask);
+    interrupted_bist(fault_mask);
+  endtask
+
+  // CORE RESET IN MID-BIST
+  // rst_n falls for one clk cycle in the third March element, which reads
+  // ones, near word 16, so that even the 32-word memories have a read in
+  // flight. The reset must leave no run and no fail bit, and the next run
+  // must report the faulty memories alone.
+  localparam int BIST_RESET_CYCLES = 770;
+
+  task automatic interrupted_bist(input logic [23:0] expected_fail);
+    logic [31:0] status;
+    int polls;
+    apb_write(BIST_CTRL_ADDRESS, 32'h1);
+    polls = 0;
+    do begin
+      apb_read(BIST_STATUS_ADDRESS, status);
+      polls++;
+      if (polls > 10)
+        fail("BIST_STATUS does not show the second run after its start");
+    end while (!status[0]);
+    repeat (BIST_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_released_cycle = cycle;
+
+    repeat (4) @(negedge pclk);
+    await_ready(1'b1);
+    expect_register(BIST_STATUS_ADDRESS, 32'h0, "BIST_STATUS after a core reset in mid-BIST");
+    expect_register(BIST_FAIL_ADDRESS, 32'h0, "BIST_FAIL after a core reset in mid-BIST");
+    run_bist(expected_fail);
   endtask
 
   // The core must ask for the configuration again after its reset, so the
