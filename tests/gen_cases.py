@@ -478,11 +478,20 @@ def precision():
     further = []
     events = {}
     checks = []
+    phases = []
     for k, start in enumerate(starts):
-        frame = start + 1
-        subchannel = (5 * k + 2) % BRANCHES
-        energy_subchannel = (3 * k + 9) % BRANCHES
         true_side = (k + k // BRANCHES) % 2 == 0
+        phases.append((k, start, (5 * k + 2) % BRANCHES, (3 * k + 9) % BRANCHES, true_side, true_side))
+
+    # One more phase puts subchannel 8's completed energy one LSB under the
+    # threshold, the side that its own phase above left out. Bit 7 of that
+    # energy is clear, so a held value with that bit set would read busy.
+    last = len(starts)
+    phases.append((last, frames - 4, (5 * last + 2) % BRANCHES, 8, (last + last // BRANCHES) % 2 == 0, False))
+    assert not int(completed[8]) >> 7 & 1
+
+    for k, start, subchannel, energy_subchannel, true_side, energy_true_side in phases:
+        frame = start + 1
         magnitude = int(corr_re[frame, subchannel]) ** 2 + int(corr_im[frame, subchannel]) ** 2
         sum_power = int(power[frame, subchannel])
         if k % 4 in (0, 1):
@@ -492,9 +501,9 @@ def precision():
             pd_threshold = 0
             power_floor = sum_power - (1 if true_side else 0)
         if start < second_interval:
-            ed_threshold = int(energy[frame, energy_subchannel]) + (0 if true_side else 1)
+            ed_threshold = int(energy[frame, energy_subchannel]) + (0 if energy_true_side else 1)
         else:
-            ed_threshold = int(completed[energy_subchannel]) + (0 if true_side else 1)
+            ed_threshold = int(completed[energy_subchannel]) + (0 if energy_true_side else 1)
             assert energy[frame, energy_subchannel] < ed_threshold - 1
         assert 0 <= pd_threshold < 1 << 16 and power_floor < sum_power + 1
         phase = configuration(pd_threshold=pd_threshold, power_floor=power_floor, ed_threshold=ed_threshold,
@@ -502,13 +511,14 @@ def precision():
         events[BRANCHES * start + 8] = (EVENT_PAUSE_CONFIG, len(further))
         further.append(phase)
         schedule.append((mid_frame(BRANCHES * start + 8), phase))
-        checks.append((frame, subchannel, energy_subchannel, true_side))
+        checks.append((frame, subchannel, energy_subchannel, true_side, energy_true_side))
     words = issued_words(chain_metrics, schedule, stream.length)
 
     # Each exact decision lands on the side it was placed on
-    for frame, subchannel, energy_subchannel, true_side in checks:
+    for frame, subchannel, energy_subchannel, true_side, energy_true_side in checks:
         fields = model.word_fields(words[frame])
-        assert (fields["pd"] >> subchannel & 1) == true_side and (fields["ed"] >> energy_subchannel & 1) == true_side
+        assert (fields["pd"] >> subchannel & 1) == true_side
+        assert (fields["ed"] >> energy_subchannel & 1) == energy_true_side
     write_case("precision", sample_i, sample_q, base, [words], events=events, further=further)
 
 
