@@ -598,7 +598,8 @@ current one, so the core always ends with the latest values. The aligner uses
 the new mask as soon as it arrives, and the detector at its next frame
 boundary. ``STATUS`` bit 2 is set from the write until the last transfer has
 been acknowledged, so software that waits for it to clear knows that the core
-holds the values written.
+holds the values written. It is also set from the end of an APB reset until
+the defaults have been acknowledged.
 
 Reset behaviour
 ---------------
@@ -611,12 +612,17 @@ register file keeps its contents. While the core is in reset or initializing,
 chain samples are dropped and APB reads of core status (``STATUS``,
 ``BIST_STATUS``, ``BIST_FAIL``) return their reset values. Samples are
 accepted again at most 300 core cycles plus 10 ``pclk`` cycles after ``rst_n``
-rises; ``STATUS`` bit 0 shows it.
+rises; ``STATUS`` bit 0 shows it. The core is ready only once its memories
+are zero-filled and a configuration has arrived since the reset, so the
+detector always holds a configuration before its first metric.
 
 APB reset alone (``presetn``). Returns the register file to its defaults and
 ignores transfers while it lasts. When it ends, the defaults are transferred
 to the core, which keeps running; the detector applies them at its next frame
-boundary.
+boundary. If the core leaves its own reset while the register file is still
+in reset, no configuration can reach it, so the core stays not ready and drops
+samples until the defaults have arrived. The first access after the APB reset
+then reads ``STATUS`` bit 0 clear and bit 2 set.
 
 A handshake cut by either reset restarts cleanly from the side that reset.
 

@@ -824,14 +824,30 @@ module cca_tb;
     await_transfer();
   endtask
 
+  // The core has no configuration until the APB reset ends, so it must drop
+  // these samples, and no word may leave.
+  task automatic stream_before_configuration();
+    wait (rst_n === 1'b1);
+    monitoring = 1'b1;
+    while (presetn !== 1'b1) begin
+      launch(80'({$urandom, $urandom, $urandom}));
+      pause(2);
+    end
+  endtask
+
   // The words of the power-up case are the model's from zero memories, on
   // the defaults that the register file sends when it leaves its reset. The
   // stream starts as soon as STATUS bit 0 shows, which says that samples are
   // accepted, whether or not a transfer is still in flight.
   task automatic test_powerup();
     logic [31:0] status;
+    fork
+      stream_before_configuration();
+    join_none
     power_up_core_first(status);
     monitoring = 1'b1;
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("STATUS reads 0x%08h at the first access after the APB reset, expected 0x4 (not ready, defaults in flight)", status));
     if (!status[STATUS_READY])
       await_ready(1'b0, 1'b1);
     load_case("powerup");
