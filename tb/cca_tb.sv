@@ -50,6 +50,7 @@ module cca_tb;
   localparam logic [3:0] EVENT_APB_RESET = 4'd6;       // argument: {reset length in pclk cycles, primary}
   localparam logic [3:0] EVENT_PAUSE_STATUS = 4'd7;    // argument: STATUS bits 1 and 0 expected
   localparam logic [3:0] EVENT_PAUSE_CONFIG = 4'd8;    // argument: index of a further configuration
+  localparam logic [3:0] EVENT_LAUNCH_MASK = 4'd9;     // argument: chain mask, written as the stream goes on
 
   // PACES
   localparam int PACE_THREE = 0;
@@ -626,6 +627,16 @@ module cca_tb;
     await_ready(1'b1);
   endtask
 
+  task automatic write_mask_in_stream(input logic [3:0] mask);
+    background++;
+    fork
+      begin
+        apb_write(CHAIN_MASK_ADDRESS, {28'h0, mask});
+        background--;
+      end
+    join_none
+  endtask
+
   // The register file must hold apb_pready low through its reset, and a
   // write whose setup phase starts as presetn rises must wait and complete.
   task automatic apb_reset_sequence(input int length, input logic [3:0] primary);
@@ -705,6 +716,8 @@ module cca_tb;
             end
           join_none
         end
+        EVENT_LAUNCH_MASK:
+          write_mask_in_stream(argument[3:0]);
         EVENT_APB_RESET: begin
           background++;
           fork
@@ -1052,6 +1065,18 @@ module cca_tb;
     pause(WORD_DRAIN_CYCLES);
     expect_status(2'b11, "after a skew of three cycles");
     expect_register(ID_ADDRESS, ID_VALUE, "ID after a skew of three cycles");
+    mask_off_phase();
+  endtask
+
+  // The alignment error of the skew above is sticky, so a core reset comes first.
+  task automatic mask_off_phase();
+    pulse_core_reset(1'b0);
+    for (int c = 0; c < 4; c++)
+      chain_delay[c] = 0;
+    await_ready(1'b1);
+    run_stream("mask_off", PACE_THREE, 1'b1);
+    await_background();
+    expect_status(2'b01, "after all chains were off and on again");
   endtask
 
   task automatic test_fullscale();

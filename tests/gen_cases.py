@@ -29,6 +29,11 @@ EVENT_CORE_RELEASE = 5
 EVENT_APB_RESET = 6
 EVENT_PAUSE_STATUS = 7
 EVENT_PAUSE_CONFIG = 8
+EVENT_LAUNCH_MASK = 9
+
+# A word that no detector can issue: primary 20 busy with no subchannel busy.
+# It pads the shorter candidates of a case, so that a further word rules them out.
+NO_WORD = 1 << 48
 
 # A word leaves about 60 cycles, or 20 samples at one in three cycles, after
 # the sample that carries its last metric. Words later than this margin
@@ -374,6 +379,58 @@ def skew():
     write_case("skew_beyond", sample_i, sample_q, config, [[]], events={0: (EVENT_PAUSE_SKEW, 3 << 6)})
 
 
+# All chains are switched off in mid-stream and back on in a pause. The
+# aligner drops every sample from the one at which the mask of 0 arrives, and
+# the detector applies it at the first frame boundary after that, while the
+# metrics of samples already released still arrive. Those are counted on
+# chain 0's strobe with zero sums. Neither point is known to the sample, so
+# each first dropped sample in a window, with each frame boundary that the
+# last metrics can cross, is a candidate. The sensitive thresholds make the
+# bits of the noise subchannels change from frame to frame, so that a detector
+# that lost count of the metrics would issue other words.
+def mask_off():
+    frames = 72
+    off_write = 16 * 50 + 6
+    status = 16 * 56 + 4
+    on_pause = 16 * 58 + 11
+    dropped_window = range(off_write + 1, off_write + 64)
+    metrics_in_flight = 24
+
+    stream = Stream(frames)
+    stream.noise(0, frames, 60, seed=17)
+    stream.training_field(0, frames, subchannel=5, amplitude=120)
+    stream.training_field(0, frames, subchannel=12, amplitude=80)
+    sample_i, sample_q = stream.samples()
+    config = sensitive_configuration(metrics_of(sample_i, sample_q, 0xF), model.WINDOW, pifs_frames=8, primary=5)
+    off = with_mask(config, 0x0)
+
+    candidates = []
+    for dropped in dropped_window:
+        kept = np.r_[0:dropped, on_pause:stream.length]
+        chain_metrics = metrics_of(sample_i[:, kept], sample_q[:, kept], 0xF)
+        emitted = dropped - 15
+        resumed = -(-emitted // BRANCHES)
+        schedules = [[(0, config)]]
+        for boundary in range((emitted - metrics_in_flight + BRANCHES - 1) // BRANCHES, resumed):
+            schedules.append([(0, config), (boundary, off), (resumed, config)])
+        options = [issued_words(chain_metrics, schedule, len(kept)) for schedule in schedules]
+
+        # A frame on zero sums must show in the words
+        assert all(words != options[0] for words in options[1:])
+        candidates += [words for words in options if words not in candidates]
+
+    longest = max(len(words) for words in candidates)
+    required = min(len(words) for words in candidates)
+    padded = [words + [NO_WORD] * (longest - len(words)) for words in candidates]
+
+    events = {
+        off_write: (EVENT_LAUNCH_MASK, 0x0),
+        status: (EVENT_PAUSE_STATUS, 0b01),
+        on_pause: (EVENT_PAUSE_MASK, 0xF),
+    }
+    write_case("mask_off", sample_i, sample_q, config, padded, required=required, events=events)
+
+
 # A full-scale training field on one subchannel over noise that buries its
 # leak into the neighbours, then strong noise that drops to weak noise.
 def fullscale():
@@ -533,6 +590,7 @@ def main():
     core_reset()
     apb_reset()
     skew()
+    mask_off()
     fullscale()
     saturation()
     precision()
