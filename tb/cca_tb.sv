@@ -51,6 +51,7 @@ module cca_tb;
   localparam logic [3:0] EVENT_PAUSE_STATUS = 4'd7;    // argument: STATUS bits 1 and 0 expected
   localparam logic [3:0] EVENT_PAUSE_CONFIG = 4'd8;    // argument: index of a further configuration
   localparam logic [3:0] EVENT_LAUNCH_MASK = 4'd9;     // argument: chain mask, written as the stream goes on
+  localparam logic [3:0] EVENT_PAUSE_SWEEP = 4'd10;    // argument: {resume delay in core cycles, chain mask}
 
   // PACES
   localparam int PACE_THREE = 0;
@@ -418,6 +419,7 @@ module cca_tb;
   bit alive [MOST_CANDIDATES];
   int words_seen = 0;
   bit checking = 1'b1;
+  bit word_by_word = 1'b0;
   bit monitoring = 1'b0;
   bit valid_before = 1'b0;
   bit measuring = 1'b0;
@@ -466,7 +468,7 @@ module cca_tb;
         last = k;
         if (expected_word(k, words_seen) === word)
           survivors++;
-        else
+        else if (!word_by_word)
           alive[k] = 1'b0;
       end
     if (survivors == 0) begin
@@ -599,6 +601,8 @@ module cca_tb;
           fail($sformatf("case %s names configuration %0d of %0d", case_name, argument, configurations));
         write_configuration(sample_memory[2 + argument][79:0]);
       end
+      EVENT_PAUSE_SWEEP:
+        sweep_mask(argument[11:4], argument[3:0]);
       default:
         fail($sformatf("case %s has an unknown event %0d", case_name, code));
     endcase
@@ -625,6 +629,23 @@ module cca_tb;
       fail($sformatf("STATUS just after the core reset reads 0x%08h, error %b; expected bits 1:0 = 00", data, error));
     expect_register(PD_THRESHOLD_ADDRESS, threshold_before_reset, "PD_THRESHOLD across the core reset");
     await_ready(1'b1);
+  endtask
+
+  // The write starts three pclk cycles after a reference edge of pclk, and the
+  // stream resumes a given number of core cycles after that edge, so that
+  // over the trials the mask reaches the core in every cycle around the
+  // first metric of a frame.
+  task automatic sweep_mask(input int delay, input logic [3:0] mask);
+    @(negedge pclk);
+    background++;
+    fork
+      begin
+        repeat (2) @(negedge pclk);
+        apb_write(CHAIN_MASK_ADDRESS, {28'h0, mask});
+        background--;
+      end
+    join_none
+    repeat (delay) @(negedge clk);
   endtask
 
   task automatic write_mask_in_stream(input logic [3:0] mask);
@@ -683,7 +704,8 @@ module cca_tb;
         fail($sformatf("case %s: sample %0d is unreadable", case_name, n));
       code = line[83:80];
       argument = line[95:84];
-      if (code inside {EVENT_PAUSE_SKEW, EVENT_PAUSE_MASK, EVENT_DEAD_CHAIN, EVENT_PAUSE_STATUS, EVENT_PAUSE_CONFIG}) begin
+      if (code inside {EVENT_PAUSE_SKEW, EVENT_PAUSE_MASK, EVENT_DEAD_CHAIN, EVENT_PAUSE_STATUS, EVENT_PAUSE_CONFIG,
+                       EVENT_PAUSE_SWEEP}) begin
         pause_event(code, argument);
         if (next_cycle <= cycle)
           next_cycle = cycle + 1;
@@ -1092,6 +1114,18 @@ module cca_tb;
     pulse_core_reset(1'b0);
     await_ready(1'b1);
     run_stream("precision", PACE_THREE, 1'b1);
+    mask_sweep_phase();
+  endtask
+
+  // Each word of the sweep may be the word of either mask, so a candidate
+  // stays in after a mismatch.
+  task automatic mask_sweep_phase();
+    pulse_core_reset(1'b0);
+    await_ready(1'b1);
+    word_by_word = 1'b1;
+    run_stream("mask_sweep", PACE_THREE, 1'b1);
+    await_background();
+    word_by_word = 1'b0;
   endtask
 
   // WATCHDOG

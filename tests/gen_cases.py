@@ -30,6 +30,7 @@ EVENT_APB_RESET = 6
 EVENT_PAUSE_STATUS = 7
 EVENT_PAUSE_CONFIG = 8
 EVENT_LAUNCH_MASK = 9
+EVENT_PAUSE_SWEEP = 10
 
 # A word that no detector can issue: primary 20 busy with no subchannel busy.
 # It pads the shorter candidates of a case, so that a further word rules them out.
@@ -431,6 +432,68 @@ def mask_off():
     write_case("mask_off", sample_i, sample_q, config, padded, required=required, events=events)
 
 
+# A mask that drops chain 3 reaches the detector in a different cycle of each
+# trial, from well before the first metric of a frame to well after it, and
+# the mask returns in a pause two frames later. The detector applies a
+# configuration only at a frame boundary, so every word is the word of one
+# mask or the other, never a mix. A tone on subchannel 8, the first metric of
+# a frame, passes the floor only with all four chains, and one on subchannel 2
+# of chain 3 alone passes it too, so a frame that summed its first metric over
+# four chains and the rest over three would show subchannel 8 busy and 2 not.
+# The energy threshold is out of reach and PIFS is 0, so each word depends on
+# its own frame alone.
+def mask_sweep():
+    settle = 56
+    trials = 64
+    period = 5
+    frames = settle + period * trials + 2
+    sweep_lead_samples = 32
+
+    stream = Stream(frames)
+    stream.tone(0, frames, subchannel=8, amplitude=60)
+    stream.add(0, frames, lambda c, count, start: signals.subchannel_tone(2, count, 170, phase=0.4, start=start),
+               chains=[3])
+    sample_i, sample_q = stream.samples()
+
+    single = model.by_subchannel(model.channelizer(sample_i[0], sample_q[0], TAPS))["power"][settle, 8]
+    all_on = configuration(chain_mask=0xF, pd_threshold=0, power_floor=int(3.3 * single), ed_threshold=(1 << 22) - 1,
+                           pifs_frames=0, primary=0)
+    three = with_mask(all_on, 0x7)
+
+    events = {}
+    either = set()
+    zero_spans = []
+    for t in range(trials):
+        frame = settle + period * t
+        events[BRANCHES * frame + 15] = (EVENT_PAUSE_SWEEP, t << 4 | three.chain_mask)
+        events[BRANCHES * (frame + 2) + 15] = (EVENT_PAUSE_MASK, all_on.chain_mask)
+        either |= {frame, frame + 1}
+        zero_spans.append((BRANCHES * frame + 15, BRANCHES * (frame + 2) + 15))
+
+    # Chain 3 is zero from the sample at which the aligner takes the mask,
+    # which lies anywhere from the sweep's pause to well into the frame
+    expected = None
+    for late in (0, sweep_lead_samples // 2, sweep_lead_samples):
+        chain_i = sample_i.copy()
+        chain_q = sample_q.copy()
+        for first, last in zero_spans:
+            chain_i[3, first + late:last] = 0
+            chain_q[3, first + late:last] = 0
+        chain_metrics = metrics_of(chain_i, chain_q, 0xF)
+        with_four = issued_words(chain_metrics, [(0, all_on)], stream.length)
+        with_three = issued_words(chain_metrics, [(0, three)], stream.length)
+        allowed = [with_four, [with_three[m] if m in either else with_four[m] for m in range(len(with_four))]]
+        assert expected is None or allowed == expected
+        expected = allowed
+
+    # After the settling frames four chains give subchannels 2 and 8 busy, three give neither
+    four_word = expected[0][settle]
+    assert model.word_fields(four_word)["pd"] == 1 << 2 | 1 << 8
+    assert all(expected[0][m] == four_word for m in range(settle, len(expected[0])))
+    assert all(model.word_fields(expected[1][m])["pd"] == 0 for m in either)
+    write_case("mask_sweep", sample_i, sample_q, all_on, expected, events=events)
+
+
 # A full-scale training field on one subchannel over noise that buries its
 # leak into the neighbours, then strong noise that drops to weak noise.
 def fullscale():
@@ -591,6 +654,7 @@ def main():
     apb_reset()
     skew()
     mask_off()
+    mask_sweep()
     fullscale()
     saturation()
     precision()
