@@ -498,7 +498,10 @@ enabled chain has waited three cycles while another enabled chain has none,
 the oldest sample of every enabled chain is dropped and the alignment error
 is set. A sample that arrives at a full buffer sets the error and is dropped.
 A buffer is full when it holds two samples and no set leaves it in that
-cycle.
+cycle. A chain that sends two samples less than three cycles apart holds both,
+and once the first has left with a set, the second waits under the same rule
+from its own input cycle. If the other enabled chains' next samples come three
+cycles after it, it is dropped and the error is set.
 
 Samples are taken only while the core is ready (``STATUS`` bit 0) and
 ``bist_mode`` is 0. Clearing a chain's mask bit empties its buffer. With no

@@ -1099,6 +1099,39 @@ module cca_tb;
     run_stream("mask_off", PACE_THREE, 1'b1);
     await_background();
     expect_status(2'b01, "after all chains were off and on again");
+    early_sample_phase();
+  endtask
+
+  // Each chain in turn sends one sample two cycles ahead of a set, so that it
+  // holds two. The later one then waits three cycles for the other chains and
+  // must be dropped with the alignment error, which takes a core reset to
+  // clear. STATUS is read while the sets go on, because a sample left over
+  // when they stop sets the error as well. The words that follow are not
+  // defined.
+  task automatic early_sample_phase();
+    checking = 1'b0;
+    for (int early = 0; early < 4; early++) begin
+      if (early > 0) begin
+        pulse_core_reset(1'b0);
+        await_ready(1'b1);
+        expect_status(2'b01, "after the core reset");
+      end
+      pause(20);
+      lane[early] = {1'b1, 20'($urandom)};
+      pause(1);
+      lane[early] = '0;
+      pause(1);
+      fork
+        for (int set = 0; set < 40; set++) begin
+          launch(80'({$urandom, $urandom, $urandom}));
+          pause(2);
+        end
+        begin
+          pause(45);
+          expect_status(2'b11, $sformatf("after chain %0d sent a sample two cycles ahead of a set", early));
+        end
+      join
+    end
   endtask
 
   task automatic test_fullscale();
