@@ -619,6 +619,12 @@ rises; ``STATUS`` bit 0 shows it. The core is ready only once its memories
 are zero-filled and a configuration has arrived since the reset, so the
 detector always holds a configuration before its first metric.
 
+Core status crosses to ``pclk`` through a two-flop synchronizer, so
+``STATUS``, ``BIST_STATUS`` and ``BIST_FAIL`` show a core reset, and every
+other change of core status, at most 10 core cycles plus 4 ``pclk`` cycles after
+it. A read that must see the reset values waits that long after ``rst_n``
+falls.
+
 APB reset alone (``presetn``). Returns the register file to its defaults and
 ignores transfers while it lasts. When it ends, the defaults are transferred
 to the core, which keeps running; the detector applies them at its next frame
