@@ -318,3 +318,43 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 at the top only, on the SRAMs
      - n/a
      - 86499af
+   * - sram-pins (second try)
+     - cca_top
+     - drc alone with sign-off 1.6d, release layout
+     - not run
+     - not run
+     - not run
+     - n/a
+     - M4.W.3 5,213 on the SRAMs
+     - n/a
+     - 72e00eb
+   * - mutants
+     - channelizer
+     - bench, coverage and mutants, then whole sign-off, SIGNOFF PASS
+     - sign-off +47.3
+     - 0
+     - sign-off +14.3
+     - none reported
+     - 0
+     - 3,830.2
+     - a7ed1d4
+   * - mutants
+     - detector
+     - bench, coverage and mutants, then whole sign-off, SIGNOFF PASS
+     - sign-off +39.6
+     - 0
+     - sign-off +14.6
+     - none reported
+     - 0
+     - 1,801.8
+     - a7ed1d4
+   * - mutants
+     - cca_top
+     - bench, coverage and mutants, then whole sign-off, SIGNOFF OPEN on the tool row of drc
+     - sign-off +155.5
+     - 0
+     - sign-off +14.6
+     - none reported
+     - M4.W.3 5,213 on the SRAMs
+     - 804.9 (own logic)
+     - a7ed1d4

@@ -21,11 +21,12 @@ and M9 supply straps cross.
 
 ## Status
 
-This commit is **release 1.0**. Its figures come from one `make signoff`
-from a fresh clone of 1d800e5, recorded in `runs/release-1.0.rst`;
-this commit differs from that one only in its documents, pictures and
-records (`README.md`, `doc/`, `runs/`) and in the text of the row in
-`signoff/pending`.
+The layouts and most figures are those of **release 1.0**, from one `make
+signoff` of a fresh clone of 1d800e5 (`runs/release-1.0.rst`). After the
+release the testbench gained cases for the mutants that had survived it
+(`runs/mutants.rst`). The whole sign-off of every level ran again at
+a7ed1d4 on the same layouts with the new bench, and repeated the release's
+verdicts and figures. The RTL, constraints and flow are those of the release.
 
 The design is **not signed off**. Both partitions end `SIGNOFF PASS`
 (channelizer 29 checks, detector 27). The top ends `SIGNOFF OPEN`:
@@ -36,6 +37,7 @@ partition's GDS at the top, so the top's DRC counts 5,213 M4 pads of the
 supply vias onto their pins (rule M4.W.3), all inside the 24 SRAM outlines,
 which `make sram-markers` checks. Drawing the LEF's pin shapes in the SRAM
 cells was tried and breaks M4.S.2 at the pin edges (`runs/sram-pins.rst`).
+A second try with sign-off 1.6d read the same 5,213 markers.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -54,7 +56,8 @@ cells was tried and breaks M4.S.2 at the pin edges (`runs/sram-pins.rst`).
 | scan chains of at most 1,000 flops, within 10% | channelizer 8 x 459-488, detector 4 x 533-573, top 3 x 287-297; all 39 chains shift end to end on the routed netlists | release-1.0 |
 | every flop known after reset | 18,363 of 18,363 flop bits known, no control output unknown | release-1.0 |
 | static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.39% (VDD) and 0.39% (VSS), detector 0.11% and 0.10%, top 0.92% (VDD) and 1.48% (VSS) with the partitions loaded at their own runs' power | release-1.0 |
-| coverage 90% of lines and branches | 98.2% of lines, 95.7% of branches (top bench over all modules) | release-1.0 |
+| coverage 90% of lines and branches | 98.6% of lines, 96.3% of branches (top bench over all modules) | mutants |
+| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 28 of 30 and 16 of 20, detector 29 of 30 and 18 of 20, top 29 of 30 and 16 of 20; the 14 survivors left change no output or register that the specification defines | mutants |
 | power | channelizer 42.15 mW, detector 2.35 mW, top 172.7 mW in all with the partitions, on the workload at TT | release-1.0 |
 
 Open and thin points:
@@ -72,7 +75,7 @@ Open and thin points:
   (`runs/handoff.rst`).
 
 Figures come from the release run unless the run column names another
-record in `runs/`. RTL freeze is declared at commit 8379c36: `TAPS` = 12,
+record in `runs/`; the whole runs at a7ed1d4 gave the same figures. RTL freeze is declared at commit 8379c36: `TAPS` = 12,
 21,925 cells per channelizer, 8,925 in the detector and 2,343 of the top's
 own, 98,968 in all. The outlines that the utilization targets give are
 65.34 x 164.16 um for the channelizer and 113.67 x 23.76 um for the
@@ -90,7 +93,8 @@ integration notes and the BIST map. `make handoff` builds the views that
 chip integration takes (`runs/handoff.rst`). Open at the release are the
 items above.
 
-To rebuild it, clone this commit with an empty build folder and run
+To rebuild this commit, or the release at the tag `v1.0`, clone it with an
+empty build folder and run
 
     make signoff THREADS=8
     make handoff THREADS=8
