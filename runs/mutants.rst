@@ -91,9 +91,9 @@ mask takes effect is not defined, the words of every possible cycle are
 candidates, and a candidate drops out at its first mismatch.
 
 Simulated time of the bench went from 89 us to 138 us over the 11 runs, and
-the runs' own wall time from about 2.7 s to about 3.6 s (top bench of the
-whole run before and of the run above). ``precision`` is now
-the longest run, at half of its watchdog.
+the runs' own wall time from about 2.7 s to about 3.6 s (the top's bench in
+a whole run at 72e00eb and in the run above). ``precision`` is now the
+longest run, at half of its watchdog.
 
 Survivors caught
 ----------------
@@ -258,3 +258,30 @@ passed on the same layouts as in the release. Every figure that
 ``runs/signoff.csv`` holds came out as in the release, so
 ``--record`` rewrote it unchanged. The mutant and coverage rates are not
 among its figures.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of a25f2ed, with an empty ``HOME`` and the
+machine otherwise idle, passed 10 of 10 steps in 1,053 s, against 529 s at
+the release and the aim of 20 minutes. Mutants still run at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane (threads)
+     - steps, s
+   * - 1 (2)
+     - ``model`` 2, ``function-channelizer`` 1,050
+   * - 2 (2)
+     - ``function-detector`` 855, ``early-cca_top`` 145
+   * - 3 (5)
+     - ``function-cca_top`` 976
+   * - 4 (3)
+     - ``place-channelizer`` 25, ``floorplan-check`` 3,
+       ``equivalence-channelizer`` 18, ``early-channelizer`` 303,
+       ``early-detector`` 130
+
+The functional steps take most of the time, since every mutant that
+survives or is caught late repeats the longer bench. Lane 4 ends after
+about 480 s, so its threads could go to lanes 1 and 2; that was not tried.
