@@ -14,6 +14,8 @@ The runs were, at each level, from a7ed1d4::
    signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j N --out build/signoff-mutants/LEVEL
 
 with 4 threads for the partitions and 6 for the top, all three side by side.
+Their verdict lines, and those of the whole runs below, are in
+``runs/excerpts/mutants-a7ed1d4.txt``.
 
 Rates
 -----
