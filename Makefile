@@ -169,12 +169,13 @@ build/%/final.spef: build/%/final_timing.rpt ;
 
 # HOLD BUFFERS
 # The routed level's hold buffers on scan and functional paths, its cell area
-# and the moves between leaf buffers along each chain.
+# and the moves between leaf buffers along each chain, then the buffers by the
+# class of path that they fix, timed with them taken out.
 .PHONY: hold-buffers
 hold-buffers: $(foreach l,$(LEVELS),build/$(l)/hold_buffers.rpt)
 
-build/%/hold_buffers.rpt: build/%/final.odb flow/hold_buffers.tcl $(make_files)
-	$(call stage,$(call layout_env,func) $(call layout,flow/hold_buffers.tcl),$@)
+build/%/hold_buffers.rpt: build/%/final.odb flow/hold_buffers.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
+	$(call stage,$(call layout_env,func) REPORT=$@ $(call layout,flow/hold_buffers.tcl))
 
 # GDS
 # The routed DEF with the kit's cell layouts. The fake memories have none.
