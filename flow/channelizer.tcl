@@ -57,6 +57,11 @@ proc floorplan_pins {width height} {
 }
 
 # CLOCK TREE
+# SRAM clock pins arrive this far ahead of the registers at the slow corner,
+# the SRAMs' own hold time, from a buffer of one of these sizes.
+set sram_clock_lead 50
+set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # Repair after the tree aims at 35 ps of setup slack. Without a margin it
 # stopped at +17 ps, and the routed slack came out 9 ps lower.
 set tree_setup_margin 35

@@ -118,6 +118,94 @@ detailed_placement
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# An SRAM input needs 50 ps of hold at every corner, and the 25 fF clock pins
+# behind a sibling of a leaf buffer arrived 30 to 80 ps after the registers
+# that drive them. Each SRAM's own buffer therefore moves up the tree, one
+# level at a time, and is tried beside the driver of the net that it taps and
+# halfway to the SRAM, so that the tree's own nets stay short. It keeps the
+# level, place and size whose clock pins arrive nearest the lead ahead of the
+# mean register arrival at the slow corner, and never more than 10 ps after
+# that. The write side gives up setup slack that the read side gains.
+if {[info exists sram_clock_lead]} {
+  set_scene func_slow
+  proc sram_clock_arrival {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+      }
+    }
+    return $latest
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$register_mean - $sram_clock_lead}]
+  foreach macro $macro_clocks {
+    set name [string map {. _} [[lindex $macro 0] getName]]
+    set buffer [$block findInst clkbuf_$name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set beside [$buffer getLocation]
+    set tried {}
+    set levels 0
+    while {$levels < 3} {
+      set driver ""
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      incr levels
+      set net [[$driver findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      lassign [$driver getLocation] driver_x driver_y
+      lassign $beside sram_x sram_y
+      set halfway [list [expr {($driver_x + $sram_x) / 2}] [expr {($driver_y + $sram_y) / 2}]]
+      foreach location [list [list $driver_x $driver_y] $halfway] {
+        $buffer setLocation {*}$location
+        foreach size $sram_clock_buffers {
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          estimate_parasitics -placement
+          lappend tried [list [sram_clock_arrival $buffer] $net $location $size $levels]
+        }
+      }
+    }
+    if {[llength $tried] == 0} {
+      error "[[lindex $macro 0] getName]: no tree level above the buffer of its clock pins"
+    }
+    set early [lmap try $tried {expr {[lindex $try 0] <= $target + 10 ? $try : [continue]}}]
+    if {[llength $early] == 0} {
+      set early $tried
+    }
+    set best [lindex [lsort -real -index 0 [lmap try $early {list [expr {abs([lindex $try 0] - $target)}] {*}$try}]] 0]
+    lassign $best gap arrival net location size levels
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}$location
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    puts [format "%s: clock pins at %.1f ps behind %s, %d levels up, registers at %.1f ps on average" \
+      [[lindex $macro 0] getName] $arrival $size $levels $register_mean]
+  }
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 report_scenes "tree built"
 if {![info exists tree_setup_margin]} {
