@@ -19,6 +19,10 @@ set place_density 0.6
 # balanced to it.
 set ideal_pin_latency {u_channelizer*/clk -247 u_detector/clk -182}
 set scan_chains 3
+# The pclk tree is delayed in steps of one such buffer, until its registers
+# arrive within one step of the core registers.
+set test_clock_cell BUFx4_ASAP7_75t_L
+set test_clock_step 20
 set scan_clock_order {pclk clk}
 # The scan inputs are timed in the shift mode alone, so the endpoints that
 # only they reach are left open in func.

@@ -94,6 +94,38 @@ dict for {pattern latency} $pin_latency {
     }
   }
 }
+
+# TEST CLOCK BALANCE
+# In the shift mode one tester clock drives both clock ports in phase, so
+# every path between pclk and clk is timed in one cycle. The pclk tree is
+# short, and its registers would arrive over 200 ps ahead of the core's.
+# Delay buffers ahead of the pclk tree bring its registers to the core
+# registers' mean arrival. In func and bist the two clocks are asynchronous
+# and their port budgets count from each clock's own mean arrival, so
+# nothing else moves.
+proc register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set pclk_net [[$block findBTerm pclk] getNet]
+for {set round 0} {$round < 24} {incr round} {
+  set late [expr {[register_mean clk] - [register_mean pclk]}]
+  if {$late < $test_clock_step} {
+    break
+  }
+  set loads [lmap iterm [$pclk_net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set driver [[$block findBTerm pclk] getBBox]
+  insert_buffer -buffer_cell $test_clock_cell -load_pins $loads -buffer_name pclk_delay -net_name pclk_delay \
+    -location [list [expr {[$driver xMin] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$driver yMin] / double([$block getDbUnitsPerMicron]) - 3.0 - $round * 0.3}]]
+  estimate_parasitics -placement
+}
+puts [format "test clock balance: %d delay buffers, pclk registers %.1f ps, clk registers %.1f ps on average" \
+  $round [register_mean pclk] [register_mean clk]]
+
 detailed_placement
 estimate_parasitics -placement
 report_arrivals "pins balanced"
