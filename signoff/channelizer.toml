@@ -50,7 +50,7 @@ load_ff = 3.0
 
 [[timing.port]]
 name = ["sample_*"]
-input_pct = [0.0, 60.0]
+input_pct = [1.6, 60.0]
 
 [[timing.port]]
 name = ["metric_*"]
@@ -58,12 +58,12 @@ output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["bist_*"]
-input_pct = [0.0, 60.0]
+input_pct = [1.6, 60.0]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["rst_n"]
-input_pct = [0.0, 60.0]
+input_pct = [1.6, 60.0]
 
 [[timing.port]]
 name = ["ready"]

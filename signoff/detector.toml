@@ -51,11 +51,11 @@ load_ff = 3.0
 
 [[timing.port]]
 name = ["metric0_*", "metric1_*", "metric2_*", "metric3_*"]
-input_pct = [0.0, 70.0]
+input_pct = [1.6, 70.0]
 
 [[timing.port]]
 name = ["cfg_*", "rst_n"]
-input_pct = [0.0, 60.0]
+input_pct = [1.6, 60.0]
 
 [[timing.port]]
 name = ["cca_*", "align_error"]
