@@ -11,6 +11,13 @@ set keepout_height 40
 set keepout_halo 5.4
 set signal_layers M2-M7
 
+# HOLD MARGIN
+# Hold repair aims this far above zero at every stage. Sign-off read the
+# routed hold up to 0.8 ps below the flow's, and flat timing reads the top's
+# report outputs 6.1 ps below the top alone, since their budget counts from a
+# register inside a partition there. 3 ps more are left for rounding.
+set hold_margin 10
+
 # PLACEMENT
 set place_density 0.6
 # Latency of each partition's port registers behind its clock pin, from flat

@@ -112,9 +112,7 @@ detailed_placement
 
 # REPAIR
 # Port budgets follow the built tree once the constraints are read again.
-# Every SRAM input needs about 50 ps of hold, and flat timing reads hold
-# inside a partition a few picoseconds worse than the partition alone, hence
-# the hold margin. A level may also ask for a setup margin here.
+# A level may also ask for a setup margin here.
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
@@ -211,7 +209,7 @@ report_scenes "tree built"
 if {![info exists tree_setup_margin]} {
   set tree_setup_margin 0
 }
-repair_timing -setup -hold -setup_margin $tree_setup_margin -hold_margin 15 -max_buffer_percent 40
+repair_timing -setup -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

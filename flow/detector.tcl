@@ -7,6 +7,13 @@ set utilization 0.58
 set aspect_ratio 0.21
 set signal_layers M2-M6
 
+# HOLD MARGIN
+# Hold repair aims this far above zero at every stage. Sign-off read the
+# routed hold up to 0.8 ps below the flow's, and flat timing reads the same
+# hold inside a partition as the partition alone. 4 ps more are left for
+# rounding and for what changes between builds.
+set hold_margin 5
+
 # PLACEMENT
 set place_density 0.68
 set scan_chains 4

@@ -43,8 +43,7 @@ report_scenes "eco before"
 
 # WHAT TO FIX
 # The margins are those of the repairs at the clock tree and global route:
-# setup to 0 ps and hold to 15 ps.
-set hold_margin 15
+# setup to 0 ps and hold to the level's hold margin.
 set setup_scenes {}
 set hold_scenes {}
 dict for {name slacks} $before {

@@ -23,7 +23,7 @@ repair_design
 if {![info exists route_setup_margin]} {
   set route_setup_margin 0
 }
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin 15 -max_buffer_percent 40
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
 check_placement -verbose

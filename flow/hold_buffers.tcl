@@ -159,7 +159,6 @@ note [format "hold %s: %d cells, cell area %.1f um2" $::env(LEVEL) $cells $area]
 # Endpoints in the fanout and startpoints in the fan-in are registers, ports
 # and macro pins, which stay when the buffers go.
 set level $::env(LEVEL)
-set hold_margin 15
 set buffer_ends {}
 set buffer_starts {}
 set endpoint_pins {}

@@ -133,9 +133,7 @@ report_clock_skew
 report_scenes "tree built"
 
 # REPAIR
-# Hold inside a partition reads a few picoseconds worse in flat timing than
-# in the partition alone, hence the hold margin.
-repair_timing -setup -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
