@@ -18,10 +18,9 @@ Changes
   after the registers that drive them, against a hold time of 50 ps. Each
   SRAM's own buffer now moves up the tree to the level, place and size
   whose pins arrive nearest 50 ps ahead of the mean register arrival at SS.
-  Before the change, at SS, 395 SRAM inputs were below the margin (worst
-  -49.9 ps); after it none of the 384 timed inputs of the two product
-  banks, the delay line and the lag memory missed, and the running-sum
-  register files in the north kept a few, since their nearest level was
+  Before the change, at SS, 395 SRAM inputs were below the 15 ps margin
+  (worst -49.9 ps). After it 145 were (worst -6.6 ps), 109 of them on the
+  two running-sum register files in the north, whose nearest level was
   either 35 ps late or 100 ps early. The registers' mean arrival rose from
   246.7 to 259.6 ps at SS, since the taps load upper levels of the tree.
 - Test clock balance (4a764e3). In shift one tester clock drives clk and
