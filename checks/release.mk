@@ -65,5 +65,70 @@ handoff: route-cca_top abstracts $(top_views)
 	done
 	cp constraints/*.sdc $(handoff_dir)/constraints/
 	cp doc/specification.rst doc/interface.rst doc/integration.rst doc/bist_map.rst $(handoff_dir)/doc/
+	$(MAKE) --no-print-directory handoff-constraints
 	$(PYTHON_EXE) checks/handoff_manifest.py $(handoff_dir) $(foreach p,$(PARTITIONS),$(p)=build/$(p)/final.gds)
 	@echo "hand-off views in $(handoff_dir)"
+
+# RESOLVED CONSTRAINTS
+# Each mode's constraints as the timer resolved them on the routed level at
+# each corner, with the port budgets referred to a register clock pin, for
+# readers without the sign-off command. Each file is read back by OpenSTA
+# alone on the netlist, the kit's Liberty and the parasitics of sign-off,
+# and the slack must equal sign-off's. The netlists and partition views are
+# the hand-off's own copies. HANDOFF_SIGNOFF names each level's
+# sign-off run, with % for the level.
+HANDOFF_SIGNOFF ?= build/signoff/%
+resolved_dir := $(handoff_dir)/constraints_resolved
+read_back_dir := build/handoff-timing
+resolved_names := $(foreach level,$(LEVELS),$(foreach mode,func bist shift,$(foreach corner,SS TT FF,$(level)_$(mode)_$(corner))))
+
+.PHONY: handoff-constraints handoff-read-back
+handoff-constraints:
+	rm -rf $(resolved_dir) $(read_back_dir)
+	mkdir -p $(resolved_dir) $(read_back_dir)
+	start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j $(THREADS) handoff-read-back && \
+	$(PYTHON_EXE) checks/handoff_timing.py '$(HANDOFF_SIGNOFF)' $(read_back_dir) $(resolved_dir)/read_back.txt && \
+	echo "resolved constraints: $$((SECONDS - start)) s"
+
+handoff-read-back: $(foreach name,$(resolved_names),$(read_back_dir)/$(name).log)
+
+# CLOCK GATES
+# The kit's clock gates have a falling CLK to GCLK arc whose condition is
+# true whenever the gate is open. Where scan_en holds a gate open, as in
+# shift, the timer then disables the plain CLK to GCLK arc, so the registers
+# behind the gate see only the falling clock edge. Both sessions read copies
+# of the kit's sequential Liberty without that condition, as sign-off times
+# them.
+gate_liberty := $(read_back_dir)/liberty
+gate_liberty_files := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,$(gate_liberty)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(gate_liberty)/%.lib:
+	@mkdir -p $(@D)
+	perl -ne 'print unless $$fall && /^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$$/; $$fall = /timing_type : combinational_fall;/' \
+	  $(PLATFORM_DIR)/lib/NLDM/$*.lib > $@.part
+	@removed=$$(( $$(wc -l < $(PLATFORM_DIR)/lib/NLDM/$*.lib) - $$(wc -l < $@.part) )); \
+	echo "$*: $$removed clock gate conditions removed"; \
+	[ $$removed -gt 0 ] || { echo "FAILED: no clock gate condition found in $*"; exit 1; }
+	@mv $@.part $@
+
+# A name splits into level, mode and corner from the end, since the top's
+# name holds an underscore.
+split_name = name=$*; corner=$${name\#\#*_}; name=$${name%_*}; mode=$${name\#\#*_}; level=$${name%_*}; \
+  partitions=$$([ $$level = cca_top ] && echo "$(PARTITIONS)"); \
+  run=$$(echo '$(HANDOFF_SIGNOFF)' | sed "s/%/$$level/")
+
+$(resolved_dir)/%.sdc: | $(gate_liberty_files)
+	@$(split_name); \
+	SEQUENTIAL_LIBERTY=$(gate_liberty) LEVEL=$$level MODE=$$mode CORNER=$$corner PARTITIONS="$$partitions" PARASITICS=$$run/parasitics/$$corner.spef \
+	  RESOLVED=$@ openroad -no_splash -exit -threads 1 checks/resolve_constraints.tcl > $(read_back_dir)/$*.resolve.log 2>&1 || \
+	  { tail -n 5 $(read_back_dir)/$*.resolve.log; echo "FAILED resolving $*, log $(read_back_dir)/$*.resolve.log"; exit 1; }
+	@grep -h '^resolved ' $(read_back_dir)/$*.resolve.log
+
+$(read_back_dir)/%.log: $(resolved_dir)/%.sdc
+	@$(split_name); \
+	SEQUENTIAL_LIBERTY=$(gate_liberty) LEVEL=$$level MODE=$$mode CORNER=$$corner PARTITIONS="$$partitions" PARASITICS=$$run/parasitics/$$corner.spef \
+	  VIEWS=$(handoff_dir) RESOLVED=$< sta -no_splash -exit checks/read_back_constraints.tcl > $@.part 2>&1 || \
+	  { tail -n 5 $@.part; echo "FAILED reading back $*, log $@.part"; exit 1; }
+	@mv $@.part $@
+	@grep -h '^read back ' $@

@@ -327,6 +327,14 @@ with a 3 fF load. The partitions' Liberty views are written from the same
 constraints without the driver, which would otherwise be counted into every
 arc. Flat timing of the metric path reads +463.5 ps over 340 paths at SS.
 
+Without the sign-off command, load
+``constraints_resolved/LEVEL_MODE_CORNER.sdc`` from the hand-off instead,
+in which each budget refers to the register clock pin that sign-off chose
+at that corner. Time them with the kit's sequential Liberty with the
+condition ``(ENA) + (!ENA * SE)`` removed from the clock gates' falling
+CLK to GCLK arc, as sign-off does, or ``shift`` sees gated registers on the
+falling edge only.
+
 Resets
 ------
 

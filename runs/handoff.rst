@@ -134,15 +134,165 @@ The partitions' own GDS is not a separate view, but it is read twice: the
 top's GDS takes it as the layout of each partition instance, and the top's
 sign-off reads it for each partition macro.
 
+Resolved constraints
+--------------------
+
+Every level's ``LEVEL_ports.sdc`` sources the sign-off command's own Tcl
+for ``at_mean_arrival``, so the constraints above load only where that
+command is installed. ``make handoff`` therefore also writes the
+constraints as the timer resolved them on the routed level, one file for
+each level, mode and corner, in
+``build/handoff/constraints_resolved/LEVEL_MODE_CORNER.sdc`` (27 files,
+3.9 MB). A chip team loads these with nothing else.
+
+Each file comes from an OpenROAD session of its own
+(``checks/resolve_constraints.tcl``). It reads the level's routed DEF,
+because the router's database has a newer schema than OpenROAD reads, then
+the kit's Liberty of the corner with the SRAMs' and partitions' views, and
+the corner's parasitics from sign-off. With ``::clock_tree_built`` set to
+1 it reads the mode's SDC and writes it back with ``write_sdc``. We write
+one file per corner because ``at_mean_arrival`` picks the register clock
+pin nearest the mean arrival at that corner, and sign-off times each corner
+alone. The detector's port budgets, for example, refer to
+``u_energy.g_subchannel[0].value[3]$_SDFF_PP0_/CLK`` at SS,
+``u_packet.corr_square_4[0]$_SDFF_PP0_/CLK`` at TT and
+``u_align.sum_corr_im[17]$_SDFF_PP0_/CLK`` at FF. The three files of a mode
+differ only in these pins, and in all 27 files the pins are the ones that
+sign-off chose (the ``nearest`` lines of its
+``timing/MODE/CORNER/sta.tsv``).
+
+``write_sdc`` kept the clocks, uncertainty, propagated clocks, the global
+and the SRAM lib-cell derates, case analysis, every port delay with its
+``-reference_pin``, the driving cell and load, and the top's max delays and
+false paths. It leaves out the units, so the session puts
+``set_units -time ps -capacitance fF`` at the head of each file, and a
+reader whose Liberty is in other units gets a warning.
+
+Read back
+~~~~~~~~~
+
+``checks/read_back_constraints.tcl`` reads each file into a new ``sta``
+session with the hand-off netlist of the level, the kit's Liberty of the
+corner (LVT and SLVT), the SRAMs' Liberty, the partitions' hand-off
+Liberty of the corner at the top, and sign-off's parasitics of the
+corner. It sources nothing else. As sign-off does, it enables the
+recovery, removal and clock gating checks. A warning while reading the
+SDC, such as a name that matches nothing, fails the session.
+``checks/handoff_timing.py`` then compares setup WNS and worst hold slack
+with the figures in each level's sign-off ``report.json``. The tolerance is
+0.001 ps, because the report rounds slack to 1 fs (six decimals in ns).
+Both sides time the same netlist, Liberty and parasitics with the same
+timer, so anything wider is a difference in the constraints. The step also
+fails when a figure is missing, or when the report lists another
+``final.def`` or mode SDC among its inputs than the ones in the tree.
+
+Sign-off's figures come from its slack check on the routed layouts of this
+build, each run in its own folder::
+
+   signoff run signoff/detector.toml --only slack -j 4 --out build/handoff-dev/signoff-detector
+   signoff run signoff/channelizer.toml --only slack -j 4 --out build/handoff-dev/signoff-channelizer
+   signoff run signoff/cca_top.toml --only slack -j 4 --out build/handoff-dev/signoff-cca_top
+   make handoff-constraints THREADS=4 HANDOFF_SIGNOFF=build/handoff-dev/signoff-%
+
+The slack check passed with 45 of 45 items on the detector (126 s), 45 of
+45 on the channelizer (260 s) and 54 of 54 on the top (82 s). The new step
+took 550 s with four sessions side by side, 54 sessions in all.
+
+Clock gates in shift
+~~~~~~~~~~~~~~~~~~~~
+
+The first comparison passed in ``func`` and ``bist`` and failed in
+``shift`` at every level, 13 of 54 figures::
+
+   handoff timing: channelizer shift SS: setup 2853.699 ps read back, 2845.542 ps at sign-off
+   handoff timing: detector shift FF: setup 2876.585 ps read back, 2875.298 ps at sign-off
+   handoff timing: cca_top shift FF: hold 13.789 ps read back, 14.618 ps at sign-off
+
+The kit's ICGx cells have a falling CLK to GCLK arc with the condition
+``(ENA) + (!ENA * SE)``. In ``shift``, ``scan_en`` is held at 1, so that
+condition is constant true, and OpenSTA then disables the gate's
+unconditional CLK to GCLK arc. A register behind a clock gate sees only the
+falling edge. At ``u_align.sum_corr_im[17]$_SDFF_PP0_/CLK`` the detector's
+FF session gave only ``(clk v)`` at 5,093 to 5,108 ps. Sign-off's timer
+reads the sequential Liberty with that condition removed, and ours read the
+kit's file as it is. Our FF session therefore chose
+``u_align.frame[3]$_SDFFE_PP0P_/CLK`` as the reference instead. A read-back
+with sign-off's pin and the kit's Liberty gave setup WNS 9,651.0 ps,
+because that pin has no rising arrival.
+
+Both sessions now read copies of the kit's sequential Liberty with that
+one ``when`` line removed from each clock gate (10 in each file), which
+``make`` writes to ``build/handoff-timing/liberty``. With them every figure
+matches. The integration notes tell the chip team to make the same change.
+
+The comparison fails on a bad input. With the ``-max`` input delay of
+``metric1_corr_re[0]`` removed from ``detector_shift_FF.sdc`` it read
+2875.823 ps against 2875.298 ps, and exited with code 1.
+
+Results
+~~~~~~~
+
+Setup WNS and worst hold slack in ps, from
+``build/handoff/constraints_resolved/read_back.txt``. The top's TT setup
+differs by 0.0005 ps (338.9725 ps read back), which is the report's
+rounding.
+
+   ===========  =====  ======  =============  =============  ==============  ==============
+   level        mode   corner  sign-off WNS   sign-off hold  read-back WNS   read-back hold
+   ===========  =====  ======  =============  =============  ==============  ==============
+   channelizer  func   SS             47.269         36.127          47.269          36.127
+   channelizer  func   TT            164.230         22.870         164.230          22.870
+   channelizer  func   FF            183.721         14.268         183.721          14.268
+   channelizer  bist   SS             47.269         36.127          47.269          36.127
+   channelizer  bist   TT            164.230         22.870         164.230          22.870
+   channelizer  bist   FF            183.721         14.268         183.721          14.268
+   channelizer  shift  SS           2845.542         36.127        2845.542          36.127
+   channelizer  shift  TT           2882.230         22.870        2882.230          22.870
+   channelizer  shift  FF           2901.721         14.268        2901.721          14.268
+   detector     func   SS             39.609         37.283          39.609          37.283
+   detector     func   TT            128.046         22.545         128.046          22.545
+   detector     func   FF            157.298         14.587         157.298          14.587
+   detector     bist   SS             39.609         37.283          39.609          37.283
+   detector     bist   TT            128.046         22.545         128.046          22.545
+   detector     bist   FF            157.298         14.587         157.298          14.587
+   detector     shift  SS           2786.038         37.283        2786.038          37.283
+   detector     shift  TT           2846.046         22.545        2846.046          22.545
+   detector     shift  FF           2875.298         14.587        2875.298          14.587
+   cca_top      func   SS            155.504         37.074         155.504          37.074
+   cca_top      func   TT            338.972         22.776         338.973          22.776
+   cca_top      func   FF            366.096         14.618         366.096          14.618
+   cca_top      bist   SS            155.504         37.074         155.504          37.074
+   cca_top      bist   TT            338.972         22.776         338.973          22.776
+   cca_top      bist   FF            366.096         14.618         366.096          14.618
+   cca_top      shift  SS            539.656         37.074         539.656          37.074
+   cca_top      shift  TT            668.749         22.776         668.749          22.776
+   cca_top      shift  FF            740.622         14.618         740.622          14.618
+   ===========  =====  ======  =============  =============  ==============  ==============
+
 Open points
 -----------
 
 - The top's own LEF and Liberty are built, but no tool here reads them
   back, so they were checked only for their macro name and corner.
 - The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-  which the sign-off command installs. A reader without it cannot load them.
-  They also source their shared files as ``constraints/NAME``, so they must
-  be read from ``build/handoff`` or a copy of it.
+  which the sign-off command installs. A reader without it must take the
+  resolved files. The constraints also source their shared files as
+  ``constraints/NAME``, so they must be read from ``build/handoff`` or a
+  copy of it.
+- The resolved files were compared on sign-off's parasitics, which it
+  extracts with via resistance. The hand-off SPEF is the router's own
+  extraction, and with it the same files give other figures. At SS in
+  ``func`` we read setup WNS 29.7 ps on the detector, 40.5 ps on the
+  channelizer and 153.2 ps on the top, against sign-off's 39.6, 47.3 and
+  155.5 ps. The flow's routed timing, on that SPEF, reads 29.1, 39.6 and
+  153.3 ps.
+- The flow's own stages read the kit's sequential Liberty as it is, so in
+  ``shift`` their timing and hold repair see the registers behind clock
+  gates on the falling edge only.
+- ``make handoff-constraints`` was run with the netlists and partition
+  views copied into ``build/handoff`` by hand. The whole ``make handoff``
+  was not run, because it also builds the top's own LEF and Liberty, so the
+  manifest above still lacks the 28 new files.
 - Each level has one SPEF, from the kit's single RC set, not one per corner.
 - That the Liberty views were written without the port drivers follows from
   ``flow/abstract.tcl``. The check does not read it from the views.
