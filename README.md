@@ -26,10 +26,12 @@ clocks each SRAM ahead of its registers, balances pclk to clk for the
 shift mode, holds partition ports to a 15 ps hold budget and derives each
 level's hold margin. On the flow's own figures this cuts the hold buffers
 from 2,406, 1,498 and 2,209 to 601, 501 and 1,174
-(`runs/hold-recovery.rst`), but no sign-off has run on those layouts, so
-every verdict and figure below is still release 1.0's. The release 1.1
-run, its hand-off constraints that load without the sign-off command, and
-its tag are open.
+(`runs/hold-recovery.rst`, layouts built from the scripts of a8649e1), but
+no sign-off has run on those layouts, so every verdict and figure below is
+still release 1.0's. `make handoff-constraints` now writes the constraints
+as the timer resolved them and reads them back without the sign-off
+command, equal to sign-off's timing on the release 1.0 layouts
+(`runs/handoff.rst`, 0086e03). The release 1.1 run and its tag are open.
 
 The layouts and most figures are those of **release 1.0**, from one `make
 signoff` of a fresh clone of 1d800e5 (`runs/release-1.0.rst`). After the
