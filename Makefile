@@ -132,7 +132,7 @@ fast_views = $(foreach p,$(PARTITIONS),build/abstracts/$(p)_ff.lib)
 build/cca_top/cts.odb: build/%/cts.odb: build/%/place.odb flow/top_clock_tree.tcl flow/scan_reorder.tcl flow/corners.tcl $(fast_views) $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/top_clock_tree.tcl))
 
-build/cca_top/global_route.odb build/cca_top/eco.odb build/cca_top/final_timing.rpt: $(fast_views)
+build/cca_top/global_route.odb build/cca_top/eco.odb build/cca_top/final_timing.rpt build/cca_top/clock.rpt: $(fast_views)
 
 # GLOBAL ROUTE
 # Global routes, then repair on their parasitics and an incremental route.
@@ -176,6 +176,19 @@ hold-buffers: $(foreach l,$(LEVELS),build/$(l)/hold_buffers.rpt)
 
 build/%/hold_buffers.rpt: build/%/final.odb flow/hold_buffers.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) REPORT=$@ $(call layout,flow/hold_buffers.tcl))
+
+# CLOCK TREES
+# Each routed level's clock tree at SS: its buffers, gates and area, the
+# insertion delay and skew at the registers, the SRAM pins' lead and, at the
+# top, the arrival at each partition's clock pin. The tree's cells are listed
+# beside the report for the power split.
+.PHONY: clock-report
+clock-report: $(foreach l,$(LEVELS),build/$(l)/clock.rpt)
+
+build/%/clock.rpt: build/%/final.odb build/%/final_timing.rpt flow/clock_report.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
+	$(call stage,$(call layout_env,func) REPORT=$@ $(call layout,flow/clock_report.tcl))
+
+build/%/clock_cells.txt: build/%/clock.rpt ;
 
 # GDS
 # The routed DEF with the kit's cell layouts. The fake memories have none.

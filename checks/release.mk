@@ -3,8 +3,8 @@
 # whole sign-off run and the project's own simulations and checks. Each run
 # writes to build/signoff/LEVEL, where the top's levels check finds the
 # partitions' verdicts. Run it as make -k signoff to see every failure.
-.PHONY: signoff own-checks handoff sram-markers $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS)) own-checks sram-markers
+.PHONY: signoff own-checks handoff sram-markers clock-targets power-split release-power-split $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) own-checks sram-markers release-power-split
 
 # Each run records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
@@ -20,6 +20,28 @@ own-checks: route-cca_top
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) reset-x
 	$(MAKE) flat-timing targets TOP_STAGE=final
+	$(MAKE) clock-targets
+
+# CLOCK TARGETS
+# The insertion delay, skew, SRAM lead and test clock balance of the
+# specification's section "Insertion delay and skew", on the routed levels.
+clock-targets: clock-report
+	python3 checks/clock_targets.py $(foreach l,$(LEVELS),build/$(l)/clock.rpt)
+
+# POWER SPLIT
+# Each level's sign-off power at TT on the workload, split into SRAMs,
+# registers, clock tree, hold buffers and other logic, from the runs in
+# build/signoff. It fails where a run is missing.
+power-split: clock-report
+	@mkdir -p build/power_split
+	for level in $(LEVELS); do \
+	  python3 checks/power_split.py build/signoff/$$level build/$$level/clock_cells.txt \
+	    signoff/$$level.limits.toml \
+	    $$([ $$level = cca_top ] && echo $(PARTITIONS)) | tee build/power_split/$$level.txt || exit 1; \
+	done
+
+release-power-split: signoff-cca_top
+	$(MAKE) power-split
 
 # SRAM MARKERS
 # The kit's SRAMs have no layout, and the top's DRC counts the M4 pads of the
