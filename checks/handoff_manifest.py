@@ -100,6 +100,16 @@ def main():
     for name in DOCUMENTS:
         read_text(os.path.join(handoff, "doc", name), None)
 
+    # RESOLVED CONSTRAINTS
+    # One file a level, mode and corner, as the timer resolved them, and the
+    # table of their read-back slack against sign-off's.
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                read_text(os.path.join(handoff, "constraints_resolved", f"{level}_{mode}_{corner.upper()}.sdc"),
+                          r"^create_clock ")
+    read_text(os.path.join(handoff, "constraints_resolved", "read_back.txt"), r"^# sign-off and read-back slack")
+
     # MANIFEST
     files = []
     for folder, _, names in os.walk(handoff):
