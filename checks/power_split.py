@@ -1,12 +1,14 @@
 """Split a sign-off power run of one level by kind of cell.
 
-usage: power_split.py RUN_DIR CLOCK_CELLS LIMITS_TOML [PARTITION ...]
+usage: power_split.py RUN_DIR CLOCK_CELLS LIMITS_TOML [PARTITION=RUN_DIR ...]
 
 RUN_DIR is a sign-off output folder with report.json and
 power/instances.tsv; CLOCK_CELLS is the list of clock-tree cells that
 flow/clock_report.tcl writes beside its report; LIMITS_TOML gives the
-power added to each SRAM ([power] macro_mw). PARTITION names the cells of
-hardened partitions, which are counted apart.
+power added to each SRAM ([power] macro_mw). PARTITION names the cell of
+a hardened partition, which is counted apart at the power of its own run
+in RUN_DIR, as the level's run counts it, or at no power with NAME=none,
+for a level's run that was made without the partitions' runs.
 
 Classes: SRAMs (their Liberty power and the added power), partitions,
 registers (flops and latches, scan lockups included), clock tree (the
@@ -27,9 +29,17 @@ def main():
     if len(sys.argv) < 4:
         raise SystemExit(__doc__)
     run, clock_cells, limits = sys.argv[1:4]
-    partitions = set(sys.argv[4:])
-    with open(f"{run}/report.json") as handle:
-        power_mw = json.load(handle)["figures"]["power_mw"]
+    def run_power(folder):
+        with open(f"{folder}/report.json") as handle:
+            return json.load(handle)["figures"]["power_mw"]
+
+    power_mw = run_power(run)
+    partitions = {}
+    for argument in sys.argv[4:]:
+        name, _, folder = argument.partition("=")
+        if not folder:
+            raise SystemExit(f"FAIL power split: give a partition as NAME=RUN_DIR, not {argument}")
+        partitions[name] = 0.0 if folder == "none" else run_power(folder)
     with open(clock_cells) as handle:
         clock = {line.strip().replace("\\", "") for line in handle if line.strip()}
     if not clock:
@@ -56,6 +66,7 @@ def main():
                 mw += macro_mw.get(cell, 0.0)
             elif cell in partitions:
                 kind = "partitions"
+                mw += partitions[cell]
             elif name in clock:
                 kind = "clock tree"
                 seen_clock.add(name)
@@ -79,7 +90,7 @@ def main():
     for kind, mw in classes.items():
         if kind == "partitions" and not partitions:
             continue
-        print(f"power {kind}: {mw:.3f} mW, {counts[kind]} cells")
+        print(f"power {kind}: {mw:.3f} mW, {counts[kind]} instances")
     own = total - classes["SRAMs"] - classes["partitions"]
     print(f"power without SRAMs and partitions: {own:.3f} mW")
     print(f"power total: {total:.3f} mW (run {power_mw:.3f} mW)")

@@ -37,7 +37,7 @@ power-split: clock-report
 	for level in $(LEVELS); do \
 	  python3 checks/power_split.py build/signoff/$$level build/$$level/clock_cells.txt \
 	    signoff/$$level.limits.toml \
-	    $$([ $$level = cca_top ] && echo $(PARTITIONS)) | tee build/power_split/$$level.txt || exit 1; \
+	    $$([ $$level = cca_top ] && echo $(foreach p,$(PARTITIONS),$(p)=build/signoff/$(p))) | tee build/power_split/$$level.txt || exit 1; \
 	done
 
 release-power-split: signoff-cca_top
