@@ -20,7 +20,9 @@ hierarchy inside a partition is flattened with dots: memory
 ``u_lag_collar.bist_fail``. Every macro instance and collar flag below was
 found under these names in the routed netlists that the whole sign-off
 runs read (3ff3f00 for the partitions, 59a16cf for the top), and again in
-those of the release run (1d800e5).
+those of the release 1.0 run (1d800e5). Release 1.1 changed no RTL; in
+its channelizer netlist (8b6c318) the six macro instance names were found
+again, and the collar flags were not looked up.
 
 .. list-table::
    :header-rows: 1

@@ -9,8 +9,8 @@ registers, which the interface specification gives in its sections
 listed in ``runs/handoff.rst``.
 
 Every figure names the run and commit that made it, as in ``runs/``. Unless
-another is named, the figures come from the release run of 1.0, one
-``make signoff`` from a fresh clone of 1d800e5 (``runs/release-1.0.rst``).
+another is named, the figures come from the release run of 1.1, one
+``make signoff`` from a fresh clone of 8b6c318 (``runs/release-1.1.rst``).
 The block is not signed off: the top's whole run ends ``SIGNOFF OPEN`` on
 one tool item of its DRC over the kit's SRAMs, which have no layout.
 
@@ -41,7 +41,7 @@ Every signal pin is a 0.024 x 0.084 um M5 shape on the north or south edge.
 The east and west edges have no pins. Within each group below, the bit order
 along the edge is the one the pin placer chose, so the positions of single
 bits must be taken from the pin shapes and labels of the GDS. The ranges are
-those of the routed top of the release run.
+those of the routed top of the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +52,11 @@ those of the routed top of the release run.
      - placement
    * - ``rx0_*``
      - south
-     - 30.06 to 59.72
+     - 30.35 to 59.72
      - under ``u_channelizer0``
    * - ``rx1_*``
      - south
-     - 105.42 to 135.76
+     - 105.32 to 135.76
      - under ``u_channelizer1``
    * - ``rx2_*``
      - south
@@ -166,25 +166,25 @@ includes the partitions' current.
      - limit
      - run, commit
    * - ``channelizer``
-     - 42.15 each
-     - 0.39% (2.74 mV)
-     - 0.39% (2.75 mV)
+     - 41.86 each
+     - 0.34% (2.37 mV)
+     - 0.36% (2.54 mV)
      - 0.5%
-     - release-1.0, 1d800e5
+     - release-1.1, 8b6c318
    * - ``detector``
-     - 2.35
-     - 0.11% (0.75 mV)
-     - 0.10% (0.73 mV)
+     - 2.26
+     - 0.11% (0.77 mV)
+     - 0.11% (0.74 mV)
      - 0.5%
-     - release-1.0, 1d800e5
+     - release-1.1, 8b6c318
    * - ``cca_top``
-     - 172.7 in all, partitions included
-     - 0.92% (6.42 mV)
-     - 1.48% (10.3 mV)
+     - 171.6 in all, partitions included
+     - 0.91% (6.38 mV)
+     - 1.47% (10.3 mV)
      - 2.0%
-     - release-1.0, 1d800e5
+     - release-1.1, 8b6c318
 
-The worst sum is 1.87% on VSS (top and channelizer), against 2.5%. The
+The worst sum is 1.83% on VSS (top and channelizer), against 2.5%. The
 worst points of both rails lie inside the west channelizers, between the
 rows of bumps. A bump pattern that is coarser there,
 or a feed from the side, needs the top's IR analysis to be run again.
@@ -220,15 +220,23 @@ parasitics:
    * - clock
      - port registers
      - mean at SS, TT, FF (ps)
-     - spread at SS (ps)
+     - largest distance from the mean at SS (ps)
    * - ``clk``
-     - 137 (140 in ``shift``)
-     - 405.4, 303.3, 244.4
-     - 19.3 in ``func`` and ``bist``, 22.6 in ``shift``
+     - 137 (141 in ``shift``)
+     - 383.4, 287.7, 232.3
+     - 9.9 in ``func`` and ``bist``, 10.9 in ``shift``
    * - ``pclk``
      - 114
-     - 219.7, 167.9, 137.6
-     - 6.5
+     - 397.5, 298.7, 240.2
+     - 2.8
+
+In ``shift`` one tester clock drives ``clk`` and ``pclk`` in phase. Delay
+buffers ahead of the block's ``pclk`` tree bring its registers to the
+``clk`` registers' mean arrival, within one 20 ps step (14.1 ps apart at
+SS), so the chip must drive both pins from the same tester clock with
+the same insertion in ``shift``. In ``func`` and ``bist`` the clocks are
+asynchronous and each budget counts from its own clock's registers.
+Release 1.0 had ``pclk`` 185.7 ps ahead of ``clk`` at SS.
 
 Each partition builds its own tree from its ``clk`` pin, and its timing
 view gives that tree as the pin's clock tree path. The top's tree is
@@ -259,12 +267,14 @@ that the tree left early.
 
 The view figures are those at zero input slew, from the partitions' SS
 views (3ff3f00), and the arrivals are the tree stage's estimates on
-placement parasitics (59a16cf). Flat timing with extracted parasitics of all
-three levels then decides. In the release run it reads the top's port
-registers of each clock within 22.8 ps (``clk``) and 7.3 ps (``pclk``) at
-SS, against 30 ps. Inside the partitions, sign-off reads the port registers
-at 216.8 ps mean within 11.6 ps (channelizer) and at 171.7 ps within
-11.4 ps (detector) at SS.
+placement parasitics (59a16cf), both from release 1.0. Flat timing with
+extracted parasitics of all three levels then decides. In the release 1.1
+run it reads the top's port registers of each clock within 16.1 ps
+(``clk``) and 4.8 ps (``pclk``) at SS, against 30 ps. Inside the
+partitions, sign-off reads the port registers at 227.3 ps mean, at most
+10.2 ps from it (channelizer), and at 172.3 ps, at most 10.6 ps from it
+(detector), at SS. The specification's section "Insertion delay and skew"
+gives the targets for the trees, and ``make clock-targets`` checks them.
 
 Partition budgets
 -----------------
@@ -316,6 +326,13 @@ derives the shares in its section "Timing budgets".
      - 565
      - 6,000
 
+For hold, every functional partition output is held 15 ps past its mean
+clock arrival (``set_output_delay -min -15``) and every functional input
+takes 15 ps after it as the earliest change of its data
+(``set_input_delay -min 15``); scan ports keep 0 ps. The top times each
+crossing whole and repairs it once. The specification derives the budget
+in its section "Hold budgets".
+
 The metric path crosses up to 300 um of the top and must close in one
 cycle, because the detector aligns the four chains on it, so it has the
 largest share at both ends. The other paths have top wires under 150 um.
@@ -325,7 +342,7 @@ the test pins and on each scan port in the clock of the register it meets.
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 3 fF load. The partitions' Liberty views are written from the same
 constraints without the driver, which would otherwise be counted into every
-arc. Flat timing of the metric path reads +463.5 ps over 340 paths at SS.
+arc. Flat timing of the metric path reads +506.8 ps over 340 paths at SS.
 
 Without the sign-off command, load
 ``constraints_resolved/LEVEL_MODE_CORNER.sdc`` from the hand-off instead,
@@ -432,7 +449,7 @@ output, so a chain with an odd number of flops inverts.
    * - 38:36
      - ``cca_top`` own
      - 3
-     - 287 to 297
+     - 286 to 300
 
 Within each level, chain k of the level uses bit k of the level's range.
 The top's chain on bit 36 holds its ``pclk`` flops first and then ``clk``

@@ -4,11 +4,49 @@ Hand-off views
 ``make handoff`` copies the views that chip integration takes from the
 routed levels into ``build/handoff``, checks them, and writes
 ``build/handoff/manifest.txt`` with each file and its size. The manifest
-below is that of the release run, made in its clone of 1d800e5 right after
+under "Release 1.0" is that of the release 1.0 run, made in its clone of 1d800e5 right after
 ``make signoff``, so every stage found its inputs unchanged and only the
 top's own LEF and Liberty were written::
 
    make handoff THREADS=8
+
+Release 1.1
+-----------
+
+In the release 1.1 run (``runs/release-1.1.rst``, a fresh clone of
+8b6c318) ``make handoff THREADS=8`` followed ``make signoff`` and ended
+with exit code 0. It wrote 66 files, the 27 resolved constraint files and
+their read-back table among them, which the manifest check now requires.
+The resolved constraints took 122 s, and all 54 setup and hold figures read
+back equal sign-off's of that run::
+
+   handoff: channelizer in the top's GDS, 4 placed, 325593 instances and 232050 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 132361 instances and 102691 shapes as in its own GDS
+   handoff: 66 files in build/handoff/manifest.txt
+
+Read back against sign-off, ps (``read_back.txt`` of that run, setup WNS
+and worst hold; ``bist`` equals ``func``, and ``shift`` hold equals
+``func`` hold):
+
+   ===========  ======  =============  =============  ==============
+   level        corner  func setup     shift setup    hold
+   ===========  ======  =============  =============  ==============
+   channelizer  SS      59.384         2840.052       28.561
+   channelizer  TT      160.087        2878.088       16.035
+   channelizer  FF      180.415        2898.415       9.805
+   detector     SS      58.237         2820.190       9.483
+   detector     TT      150.674        2868.675       8.554
+   detector     FF      175.977        2893.977       7.578
+   cca_top      SS      196.283        499.092        29.621
+   cca_top      TT      353.780        643.426        17.453
+   cca_top      FF      378.409        723.946        9.940
+   ===========  ======  =============  =============  ==============
+
+The sections below record release 1.0's hand-off and the first runs of the
+resolved constraints.
+
+Release 1.0
+-----------
 
 The check in ``checks/handoff_manifest.py`` fails when a view is missing or
 empty, or lacks the line that names its level, corner or clock. It reads the
@@ -289,10 +327,10 @@ Open points
 - The flow's own stages read the kit's sequential Liberty as it is, so in
   ``shift`` their timing and hold repair see the registers behind clock
   gates on the falling edge only.
-- ``make handoff-constraints`` was run with the netlists and partition
-  views copied into ``build/handoff`` by hand. The whole ``make handoff``
-  was not run, because it also builds the top's own LEF and Liberty, so the
-  manifest above still lacks the 28 new files.
+- ``make handoff-constraints`` was first run with the netlists and
+  partition views copied into ``build/handoff`` by hand, so the release 1.0
+  manifest above lacks the 28 new files. The whole ``make handoff`` ran
+  with them in the release 1.1 run (above).
 - Each level has one SPEF, from the kit's single RC set, not one per corner.
 - That the Liberty views were written without the port drivers follows from
   ``flow/abstract.tcl``. The check does not read it from the views.

@@ -335,3 +335,10 @@ Not checked
 - The JSON report gives four significant digits, so the figures are good to
   about 0.1 ps.
 - No layout was changed, and no sign-off was run.
+
+Release 1.1
+-----------
+
+The same classification of the release 1.1 layouts, with the level
+margins of 5 ps and 10 ps, is in ``runs/hold-recovery.rst``, section "Hold
+buffers by class on the release 1.1 layouts".

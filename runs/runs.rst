@@ -358,3 +358,43 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 5,213 on the SRAMs
      - 804.9 (own logic)
      - a7ed1d4
+   * - hold-recovery
+     - every level
+     - routed, flow's timing (scratch build, no sign-off)
+     - +50.7, +54.4, +174.3
+     - 0
+     - +10.2, +7.4, +10.2
+     - none reported
+     - not run
+     - 3,669.3, 1,716.6, 714.2 (flow's count)
+     - a8649e1
+   * - release-1.1
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - +50.7 (sign-off +59.4)
+     - 0
+     - +10.2 (sign-off +9.8)
+     - none reported
+     - 0
+     - 3,677.4
+     - 8b6c318
+   * - release-1.1
+     - detector
+     - whole sign-off, SIGNOFF PASS
+     - +54.4 (sign-off +58.2)
+     - 0
+     - +7.4 (sign-off +7.6)
+     - none reported
+     - 0
+     - 1,717.0
+     - 8b6c318
+   * - release-1.1
+     - cca_top
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc
+     - +174.3 (sign-off +196.3; flat +50.7)
+     - 0
+     - +10.2 (sign-off +9.9; flat +6.8)
+     - none reported
+     - M4.W.3 5,199 on the SRAMs
+     - 714.4 (own logic)
+     - 8b6c318

@@ -13,7 +13,7 @@ BIST on all 24 SRAMs and full scan. It has two hardened partitions,
 
 ![cca_top routed](doc/images/cca_top_routed.png)
 
-The top of the release run as routed on the views of its routed
+The top of the release 1.1 run as routed on the views of its routed
 partitions: four channelizers in a row along the south edge under their
 chain pins, the detector in the north band with the metric buses entering
 its south edge, and the PLL keep-out on the east edge, which only the M8
@@ -21,73 +21,71 @@ and M9 supply straps cross.
 
 ## Status
 
-Work towards release 1.1 has started and is not signed off. The flow now
-clocks each SRAM ahead of its registers, balances pclk to clk for the
-shift mode, holds partition ports to a 15 ps hold budget and derives each
-level's hold margin. On the flow's own figures this cuts the hold buffers
-from 2,406, 1,498 and 2,209 to 601, 501 and 1,174
-(`runs/hold-recovery.rst`, layouts built from the scripts of a8649e1), but
-no sign-off has run on those layouts, so every verdict and figure below is
-still release 1.0's. `make handoff-constraints` now writes the constraints
-as the timer resolved them and reads them back without the sign-off
-command, equal to sign-off's timing on the release 1.0 layouts
-(`runs/handoff.rst`, 0086e03). The release 1.1 run and its tag are open.
-
-The layouts and most figures are those of **release 1.0**, from one `make
-signoff` of a fresh clone of 1d800e5 (`runs/release-1.0.rst`). After the
-release the testbench gained cases for the mutants that had survived it
-(`runs/mutants.rst`). The whole sign-off of every level ran again at
-a7ed1d4 on the same layouts with the new bench, and repeated the release's
-verdicts and figures. The RTL, constraints and flow are those of the release.
+The layouts and figures are those of **release 1.1**, from one `make
+signoff` and `make handoff` of a fresh clone of 8b6c318
+(`runs/release-1.1.rst`). Release 1.1 changes the clock trees, the
+partition hold budgets and the hold repair margins from release 1.0, and
+not the RTL or the testbench; see "Release 1.1" below.
 
 The design is **not signed off**. Both partitions end `SIGNOFF PASS`
 (channelizer 29 checks, detector 27). The top ends `SIGNOFF OPEN`:
 28 checks pass, and `drc` is open on one tool item, listed in
 `signoff/pending`. The kit ships its SRAMs without layout. Sign-off takes a
 level's own black-box SRAMs as their LEF pins, but not the SRAMs inside a
-partition's GDS at the top, so the top's DRC counts 5,213 M4 pads of the
-supply vias onto their pins (rule M4.W.3), all inside the 24 SRAM outlines,
-which `make sram-markers` checks. Drawing the LEF's pin shapes in the SRAM
-cells was tried and breaks M4.S.2 at the pin edges (`runs/sram-pins.rst`).
-A second try with sign-off 1.6d read the same 5,213 markers.
+partition's GDS at the top, so the top's DRC counts 5,199 M4 pads of the
+supply vias onto their pins (rule M4.W.3; 5,213 in release 1.0), all inside
+the 24 SRAM outlines, which `make sram-markers` checks. Drawing the LEF's
+pin shapes in the SRAM cells was tried and breaks M4.S.2 at the pin edges
+(`runs/sram-pins.rst`). The item was tried again with sign-off 1.6d in the
+release 1.1 run, with the same result.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.0625 GHz (941 ps), SS, 5% OCV | sign-off setup WNS: channelizer +47.3 ps, detector +39.6 ps, top +155.5 ps; flat `func` and `bist` SS +29.1 ps, `shift` SS +500.8 ps | release-1.0 |
-| hold at FF (and SS) | sign-off hold WNS: channelizer +14.3 ps, detector +14.6 ps, top +14.6 ps; flat +8.5 ps at FF in `func` and `bist`, +7.7 ps in `shift` | release-1.0 |
-| utilization at RTL freeze: channelizer 53%, detector 58% | 53.2%, 58.6% on the floorplan | release-1.0 |
-| die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-1.0 |
-| SLVT at most 28% of cells | 19.1% of the 120,298 cells of the routed design | release-1.0 |
-| about 128,000 cells | 98,939 synthesized at `TAPS` = 12 (4 x 21,919, 8,925 and 2,338), the nearest legal size; the planned size is corrected to it | first-synthesis; release-1.0 |
-| latency at most 160 cycles | 142 worst over the bench runs, 132 in the workload | release-1.0 |
-| one sample in three cycles | 3.00 measured | release-1.0 |
-| BIST of 24 macros under 50,000 cycles | 2,646 cycles, per-macro status over APB | release-1.0 |
-| 50 ps setup slack at every SRAM pin, BIST in place | worst +274.0 ps over 1,536 input pins, +525.5 ps over 1,264 outputs, `func` SS, flat | release-1.0 |
-| metric path in one cycle | 340 paths register to register, worst slack +463.5 ps | release-1.0 |
-| port registers of a clock within 30 ps | `clk` 22.8 ps, `pclk` 7.3 ps (flat, SS) | release-1.0 |
-| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 459-488, detector 4 x 533-573, top 3 x 287-297; all 39 chains shift end to end on the routed netlists | release-1.0 |
-| every flop known after reset | 18,363 of 18,363 flop bits known, no control output unknown | release-1.0 |
-| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.39% (VDD) and 0.39% (VSS), detector 0.11% and 0.10%, top 0.92% (VDD) and 1.48% (VSS) with the partitions loaded at their own runs' power | release-1.0 |
-| coverage 90% of lines and branches | 98.6% of lines, 96.3% of branches (top bench over all modules) | mutants |
-| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 28 of 30 and 16 of 20, detector 29 of 30 and 18 of 20, top 29 of 30 and 16 of 20; the 14 survivors left change no output or register that the specification defines | mutants |
-| power | channelizer 42.15 mW, detector 2.35 mW, top 172.7 mW in all with the partitions, on the workload at TT | release-1.0 |
+| core clock 1.0625 GHz (941 ps), SS, 5% OCV | sign-off setup WNS: channelizer +59.4 ps, detector +58.2 ps, top +196.3 ps; flat `func` and `bist` SS +50.7 ps, `shift` SS +434.5 ps | release-1.1 |
+| hold at SS and FF | sign-off hold WNS at FF: channelizer +9.8 ps, detector +7.6 ps, top +9.9 ps (at SS +28.6, +9.5, +29.6 ps), every mode; flat +6.8 ps at FF and +26.0 ps at SS in every mode | release-1.1 |
+| insertion delay and skew at SS | channelizer 246.4 ps, skew 20.0 ps; detector 185.5 ps, 20.0 ps; top `clk` registers 406.7 ps, 33.4 ps; partition registers through the top 414.3 to 438.2 ps; SRAM clock pins 58.0 to 99.0 ps ahead of their registers; `pclk` 15.5 ps after `clk` (all 14 targets met) | release-1.1; hold-recovery |
+| utilization at RTL freeze: channelizer 53%, detector 58% | 53.2%, 58.6% on the floorplan | release-1.1 |
+| die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-1.1 |
+| SLVT at most 28% of cells | 22.5% of the 110,719 cells of the routed design (channelizer 25.4%) | release-1.1 |
+| about 128,000 cells | 98,939 synthesized at `TAPS` = 12 (4 x 21,919, 8,925 and 2,338), the nearest legal size; the planned size is corrected to it | first-synthesis; release-1.1 |
+| latency at most 160 cycles | 142 worst over the bench runs, 132 in the workload | release-1.1 |
+| one sample in three cycles | 3.00 measured | release-1.1 |
+| BIST of 24 macros under 50,000 cycles | 2,646 cycles, per-macro status over APB | release-1.1 |
+| 50 ps setup slack at every SRAM pin, BIST in place | worst +367.7 ps over 1,536 input pins, +627.2 ps over 1,264 outputs, `func` SS, flat | release-1.1 |
+| metric path in one cycle | 340 paths register to register, worst slack +506.8 ps | release-1.1 |
+| port registers of a clock within 30 ps | `clk` 16.1 ps, `pclk` 4.8 ps (flat, SS) | release-1.1 |
+| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 459-488, detector 4 x 533-573, top 3 x 286-300; all 39 chains shift end to end on the routed netlists | release-1.1 |
+| every flop known after reset | 18,363 of 18,363 flop bits known, no control output unknown | release-1.1 |
+| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.34% (VDD) and 0.36% (VSS), detector 0.11% and 0.11%, top 0.91% (VDD) and 1.47% (VSS) with the partitions loaded at their own runs' power | release-1.1 |
+| coverage 90% of lines and branches | 98.6% of lines, 96.3% of branches (top bench over all modules) | release-1.1 |
+| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 28 of 30 and 16 of 20, detector 29 of 30 and 18 of 20, top 29 of 30 and 16 of 20; the 14 survivors left change no output or register that the specification defines | release-1.1; mutants |
+| power | channelizer 41.86 mW, detector 2.26 mW, top 171.6 mW in all with the partitions, on the workload at TT; without the SRAMs 44.81 mW over the design (release 1.0: 45.94 mW) | release-1.1; hold-recovery |
 
 Open and thin points:
 
 - `drc` at the top, the tool item above.
-- Flat hold at FF is +8.5 ps (`func`, `bist`) and +7.7 ps (`shift`), on the
-  top's `cca_word` outputs, whose budget refers to a channelizer's clock
-  leaf. The top's own sign-off reads +14.6 ps at its worst.
-- The detector's setup margin fell from +54.4 ps to +39.6 ps with the scan
-  chains in leaf order, on a different functional path.
+- Hold at FF is now the repair margins (5 ps in the partitions, 10 ps at
+  the top, derived in the specification) on top of the uncertainty and
+  derates. The lowest figure is flat: +6.8 ps at FF in every mode, on the
+  top.
+- The flow's stages read the kit's clock-gate Liberty as it is, so in
+  `shift` its timing and hold repair leave the registers behind clock gates
+  untimed. Sign-off and the hand-off read-back time them with the arc
+  condition removed, and sign-off's `shift` hold passes at every level.
+- The clock trees were not shortened, and the top's chain inputs (543 hold
+  buffers, mostly OCV on about 400 ps of insertion) are now the largest
+  hold-buffer class. Some 294 hold buffers (the channelizer counted once) fix paths that the routed design
+  no longer needs them for (`runs/hold-recovery.rst`).
 - The SRAM figures rest on the kit's abstract, typical-only SRAM views
   (derated by 10%), so they are estimates.
-- The hand-off constraints take the port budgets from sign-off's helper
-  for the tree's mean arrival, so they need the `signoff` command to load
-  (`runs/handoff.rst`).
+- The mode constraints take the port budgets from sign-off's helper for the
+  tree's mean arrival. `make handoff` also writes the constraints as the
+  timer resolved them, which load without the `signoff` command and give
+  sign-off's slack (`runs/handoff.rst`). The hand-off SPEF is the router's
+  extraction, not sign-off's.
 
-Figures come from the release run unless the run column names another
-record in `runs/`; the whole runs at a7ed1d4 gave the same figures. RTL freeze is declared at commit 8379c36: `TAPS` = 12,
+Figures come from the release 1.1 run unless the run column names another
+record in `runs/`. RTL freeze is declared at commit 8379c36: `TAPS` = 12,
 21,925 cells per channelizer, 8,925 in the detector and 2,343 of the top's
 own, 98,968 in all. The outlines that the utilization targets give are
 65.34 x 164.16 um for the channelizer and 113.67 x 23.76 um for the
@@ -95,24 +93,51 @@ detector, and the die is 371.09 x 231.12 um (85,767 um2, 1.61 : 1). After
 the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
-## Release 1.0
+## Release 1.1
 
-The release holds the RTL and testbench, the constraints of every level and
-mode, the flow from synthesis through scan, floorplan, power grid,
-placement, clock tree, routing and the ECO stage to GDS, the sign-off
-configurations, and the documents: the specification, the interface, the
-integration notes and the BIST map. `make handoff` builds the views that
-chip integration takes (`runs/handoff.rst`). Open at the release are the
-items above.
+Release 1.1 recovers the area and power that hold repair spent in
+release 1.0, at their causes in the clock trees and the constraints
+(`runs/hold-buffers.rst`, `runs/hold-recovery.rst`):
 
-To rebuild this commit, or the release at the tag `v1.0`, clone it with an
-empty build folder and run
+- Each SRAM's clock buffer moves up the tree so that its clock pins arrive
+  ahead of its registers (the channelizer's SRAM inputs took 1,797 hold
+  buffers in release 1.0).
+- Delay buffers ahead of the `pclk` tree balance it to `clk` for the
+  `shift` mode, where one tester clock drives both in phase.
+- Partition ports hold a 15 ps hold budget, so that a crossing between
+  levels is repaired once, at the top.
+- Hold repair uses a margin of 5 ps in the partitions and 10 ps at the top,
+  where release 1.0 used 15 ps everywhere.
+- The specification states insertion, skew, SRAM-lead and test-clock
+  targets (`make clock-targets`) and derives the budget and the margins.
+- `make handoff` writes each level's constraints as the timer resolved them
+  and reads each back without the sign-off command (`runs/handoff.rst`).
+- `make clock-report`, `make power-split` and `make hold-buffers` report
+  the clock trees, the power by kind of cell and the hold buffers by class.
+
+| level | hold buffers, 1.0 -> 1.1 (target) | cell area (um2) | power without SRAMs at TT (mW) |
+|---|---|---|---|
+| channelizer | 2,406 -> 601, -75% (1,443) | 3,830.2 -> 3,677.4 | 10.458 -> 10.166 |
+| detector | 1,498 -> 501, -67% (898) | 1,801.8 -> 1,717.0 | 2.349 -> 2.265 |
+| cca_top | 2,209 -> 1,174, -47% (1,325) | 804.9 -> 714.4 | 1.762 -> 1.883 (own cells) |
+
+The design's cells fell from 120,298 to 110,719. The top's own power rose:
+its tree builder chose larger leaf buffers, and its remaining hold buffers
+sit on the chain inputs, which change with every sample.
+`runs/release-1.1.rst` compares every figure of the two releases. Open at
+release 1.1 are the items above.
+
+To rebuild this commit, or a release at its tag (`v1.1` or `v1.0`), clone
+it with an empty build folder and run
 
     make signoff THREADS=8
     make handoff THREADS=8
 
 The layout stages keep their thread count in their hashes, so a rebuild at
-8 threads repeats the release's layouts.
+8 threads repeats the release's layouts; `make -j3 signoff THREADS=8
+SIGNOFF_JOBS=7` runs the partitions' sign-off side by side, as the release
+1.1 run did, with the same layouts. Release 1.0 is recorded in
+`runs/release-1.0.rst`.
 
 ## Layout of the repository
 
@@ -151,7 +176,11 @@ Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
 simulations), `make floorplan-check`, `make signoff` (every level from a
 clean checkout to GDS, the whole sign-off runs, flat timing, the targets,
-the simulations and the SRAM marker check) and `make handoff` (the top's
-GDS, the partitions' LEF and Liberty, netlists, parasitics, constraints and
-documents in `build/handoff`, checked and listed in its `manifest.txt`; see
-`runs/handoff.rst`).
+the clock targets, the simulations, the SRAM marker check and the power
+split), `make handoff` (the top's GDS, the partitions' LEF and Liberty,
+netlists, parasitics, constraints, the resolved constraints and documents
+in `build/handoff`, checked and listed in its `manifest.txt`; see
+`runs/handoff.rst`), `make clock-report` and `make clock-targets` (each
+routed level's clock tree, insertion delay and skew), `make power-split`
+(each level's sign-off power by kind of cell, after `make signoff`) and
+`make hold-buffers` (the hold buffers by the class of path that they fix).
