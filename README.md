@@ -168,9 +168,10 @@ It runs the model tests, the functional sign-off checks (lock, design,
 bench, mutants) at every level, the channelizer's flow through placement
 with its checks, the floorplan and scan check, the equivalence proof of the
 placed channelizer and the early sign-off of every level, and ends with a
-count of passed and failed steps. With the bench of the mutants run it
-passed 10 of 10 steps in 1,053 s in a fresh clone of a25f2ed, against 529 s
-at the release (`runs/mutants.rst`, `runs/ci-lanes.rst`).
+count of passed and failed steps. At the release 1.1 commit (abd3125) it
+passed 10 of 10 steps in 681 s in a fresh clone with an empty `HOME`,
+through `.ci/run`; with the bench of the mutants run it had taken 1,053 s
+at a25f2ed on an earlier machine (`runs/mutants.rst`, `runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
