@@ -180,6 +180,87 @@ Findings
        after the reset.
      - ``apb_reset``, with an access in the first cycle after the reset.
 
+Functional ECO after release 1.1
+--------------------------------
+
+The packet-detect hangover and the unpunctured primary came after release
+1.1 as a functional ECO. The change and its planned implementation were
+reviewed in the same way, from the specification and the change alone,
+before the RTL patch. E1 to E6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan cleared the new-configuration flag when the last metric of
+       a frame entered the packet-detect pipeline. If slot 15 of the first
+       frame under a new configuration is dropped, the flag would stay set
+       through the next frame, which would then ignore its own hangover.
+     - medium
+     - The flag clears on the sixteenth strobe of the frame, which counts
+       dropped and accepted metrics alike, and the specification says so.
+     - Equivalence of the routed netlist with the patched RTL. The top's
+       ports can't drop a detector cycle, so no simulation covers it.
+   * - E2
+     - A subchannel dropped in the first frame of a new configuration keeps
+       the earlier configuration's hangover, which then reports ``pd`` in
+       the second frame. "One word never mixes settings" and "a dropped
+       cycle keeps its state" disagree, and the specification decided
+       neither.
+     - medium
+     - The dropped-cycle rule wins, as the plan has it, with no logic. The
+       interface specification states the case and that it needs an
+       alignment error.
+     - The model's rule as written. No simulation reaches it from the
+       top's ports.
+   * - E3
+     - Every configuration transfer counts as new, so a write that changes
+       nothing (PIFS_FRAMES rewritten, a PRIMARY change) drops a hangover
+       that falls in the first frame after it and reopens the one-frame
+       idle gap.
+     - medium
+     - Kept: a transfer is the unit of configuration in the
+       specification, and comparing the pending and applied copies would
+       cost about 55 cells in a design without spares. The interface
+       specification states the rule.
+     - ``precision``, whose phases each start with a transfer, checked
+       against the patched model.
+   * - E4
+     - The plan did not tie the flag to the cycle in which the applied copy
+       takes a transfer. A transfer that arrives in the last gap cycle could
+       give a frame the new settings without the flag.
+     - low
+     - None needed: the applied copy loads the registered pending copy, so
+       a transfer that arrives in the last gap cycle applies, and sets the
+       flag, one frame later. The interface specification defines the first
+       frame by the applied copy.
+     - ``precision``, whose transfers arrive at every cycle around a frame's
+       first metric.
+   * - E5
+     - The interface specification had no rule for the new bits, so a model
+       written from it would differ on every one-frame dip and every
+       primary with its idle time below PIFS.
+     - low
+     - The Detector section gives the hangover, the first frame of a
+       configuration, the dropped-cycle case and the primary mask, and says
+       that bit 48 is busy alone.
+     - The model's own tests and every bench case, regenerated from the
+       patched model.
+   * - E6
+     - The 24 new registers change the chains' lengths and inversion, and
+       the new flag's stages need a reset like the rest of the datapath.
+     - low
+     - Six registers a chain, every new register reset with the core, and
+       the chain lengths in the specification.
+     - The scan shift simulation through every chain of the ECO'd netlists
+       and the four-state reset simulation on the patched RTL.
+
 Not adopted
 -----------
 

@@ -106,6 +106,9 @@ Top-level ports
      - scan chains of all three levels, outputs tied low until stitching
 
 ``TOP_SCAN_CHAINS`` is 4 x 8 (channelizers) + 4 (detector) + 3 (top) = 39.
+A scan shift leaves every register with shifted data, the detector's
+hangover bits and configuration flags too, so a core reset must follow it
+before functional traffic.
 
 Partition ports
 ---------------
@@ -435,14 +438,33 @@ mask (22-bit sums):
 ::
 
    Cs = sum of metric_corr   Ps = sum of metric_power   Es = sum of metric_energy
-   pd = (Ps > power_floor) and ((Cs_re² + Cs_im²) * 2**18 >= pd_threshold * Ps²)
+   raw = (Ps > power_floor) and ((Cs_re² + Cs_im²) * 2**18 >= pd_threshold * Ps²)
+   pd = raw or (H[s] and not first)
+   H[s] = raw                  after frame m                           (0 after reset)
    Ed[s] = Es                  at the end of frame m if m % 80 == 79   (0 after reset)
    ed = (Es >= ed_threshold) or (Ed[s] >= ed_threshold)    (Ed as before this frame)
    busy = pd or ed
    idle[s] = 0 if busy, else min(idle[s] + 1, 4095)         (0 after reset)
 
 ``pd_threshold`` is the threshold on ``|C|² / P²`` in units of 2**-16. The
-factor 2**18 is 2**16 for the threshold times 4 for the LSB of C. The
+factor 2**18 is 2**16 for the threshold times 4 for the LSB of C.
+
+Packet detect holds over one frame. ``raw`` is the packet-detect condition of
+the frame, and the hangover bit ``H[s]`` keeps the raw condition of the last
+frame in which the subchannel's metric was taken, so a subchannel whose
+condition held in frame m-1 reports ``pd`` in frame m too. A preamble whose
+correlation dips below the threshold for one frame is therefore not reported
+idle between. Busy, the idle counter, the puncturing bit and the primary
+bits all follow the reported ``pd``. Energy detect is unchanged.
+
+``first`` is 1 in the first frame under a new configuration, so a hangover
+never carries from one configuration into the next. Every configuration
+transfer starts a new configuration, also one that changes no value, so a
+write of any RW register (a PIFS or PRIMARY write as well) drops a hangover
+that falls in the first frame after it. That frame is the one whose first
+metric reaches the detector after the transfer's values were taken into the
+detector's applied copy, and it ends with its sixteenth metric, dropped or
+not. The
 detector counts metric frames from frame 0 after the core reset, and until
 its first configuration is applied ``Ed`` and ``idle`` keep their reset
 values.
@@ -459,7 +481,7 @@ After the last bin of a frame the word is issued:
    * - 31:16
      - energy-detect busy ``ed``
    * - 47:32
-     - puncturing bitmap: ``busy or idle[s] < pifs_frames``, with ``idle`` as updated for frame m (not idle for PIFS)
+     - puncturing bitmap: ``busy or idle[s] < pifs_frames``, with ``idle`` as updated for frame m (not idle for PIFS), and 0 for the primary p
    * - 48
      - primary 20 busy: busy of subchannel p
    * - 49
@@ -469,7 +491,11 @@ After the last bin of a frame the word is issued:
    * - 51
      - primary 160 busy: any busy in ``8 (p // 8)`` to ``8 (p // 8) + 7``
 
-The puncturing bit uses ``idle[s]`` as updated in the same frame.
+The puncturing bit uses ``idle[s]`` as updated in the same frame. The
+primary 20 MHz subchannel is never punctured, so bit 32 + p of the word reads
+0 for the frame's primary p, and the primary's state is in bit 48. Bit 48 is
+the primary's busy alone, so an idle time below PIFS on the primary no longer
+shows in the word. The other fifteen bitmap bits are as before.
 
 Word m reflects metric frame m. Words are issued only after a configuration
 has arrived since the last core reset. A new configuration is applied by the
@@ -480,7 +506,11 @@ arrives before the first metric after a reset applies from frame 0. If the
 enabled chains' metric strobes or subchannels differ in a cycle, that cycle's
 metrics are dropped and ``align_error`` is set until the next core reset. A
 dropped cycle still counts towards its frame, and its subchannel keeps its
-bits, idle counter and completed energy. With no chain enabled, chain 0's
+bits, idle counter, completed energy and hangover bit. A subchannel dropped
+in the first frame of a new configuration therefore keeps the earlier
+configuration's hangover into the second frame. This is the one case in which
+a word takes a value from an earlier configuration, and it needs an alignment
+error. With no chain enabled, chain 0's
 strobe counts the frames and every sum is zero.
 
 Input aligner
