@@ -497,6 +497,13 @@ primary 20 MHz subchannel is never punctured, so bit 32 + p of the word reads
 the primary's busy alone, so an idle time below PIFS on the primary no longer
 shows in the word. The other fifteen bitmap bits are as before.
 
+Release 1.1's RTL differs from this in two ways. It reports the raw
+condition as ``pd``, with no hangover, so busy, the idle counter, the
+puncturing bit and the primary bits follow the raw condition. It also sets
+bit 32 + p like the other bitmap bits. Release 1.2 makes both changes as a
+functional ECO of the detector (specification, section "Functional ECO after
+release 1.1").
+
 Word m reflects metric frame m. Words are issued only after a configuration
 has arrived since the last core reset. A new configuration is applied by the
 detector at the next frame boundary, so one word never mixes settings. The
