@@ -22,6 +22,7 @@ include checks/checks.mk
 include tools/verify.mk
 include tools/targets.mk
 include checks/release.mk
+include eco/eco.mk
 
 # A stage runs again only when the content of its inputs or its command has
 # changed. The recipe keeps a hash of both beside the output, and an output
