@@ -229,8 +229,10 @@ before the RTL patch. E1 to E6 are its findings.
        specification, and comparing the pending and applied copies would
        cost about 55 cells in a design without spares. The interface
        specification states the rule.
-     - ``precision``, whose phases each start with a transfer, checked
-       against the patched model.
+     - ``hangover`` in the ``fullscale`` run: a one-frame dip in the first
+       frame of a configuration with unchanged values reads idle, as the
+       patched model gives. ``mask_off``: the first frame on zero sums drops
+       the hangover.
    * - E4
      - The plan did not tie the flag to the cycle in which the applied copy
        takes a transfer. A transfer that arrives in the last gap cycle could
@@ -240,8 +242,10 @@ before the RTL patch. E1 to E6 are its findings.
        a transfer that arrives in the last gap cycle applies, and sets the
        flag, one frame later. The interface specification defines the first
        frame by the applied copy.
-     - ``precision``, whose transfers arrive at every cycle around a frame's
-       first metric.
+     - ``primary_sweep`` in the ``apb_reset`` run: 64 PRIMARY writes that
+       reach the core in every cycle around a frame's first metric, each
+       after a frame with a detection. An applied copy that loads the
+       arriving data failed it, and only it.
    * - E5
      - The interface specification had no rule for the new bits, so a model
        written from it would differ on every one-frame dip and every
@@ -258,8 +262,10 @@ before the RTL patch. E1 to E6 are its findings.
      - low
      - Six registers a chain, every new register reset with the core, and
        the chain lengths in the specification.
-     - The scan shift simulation through every chain of the ECO'd netlists
-       and the four-state reset simulation on the patched RTL.
+     - The scan shift simulation through every chain of the ECO'd netlists,
+       the four-state reset simulation on the patched RTL, and
+       ``hangover_reset`` in the ``fullscale`` run (a core reset in mid-packet,
+       then no ``pd`` in word 0).
 
 Not adopted
 -----------
