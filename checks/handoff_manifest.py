@@ -90,7 +90,8 @@ def main():
             read_text(os.path.join(handoff, "lib", f"{name}_{corner}.lib"), rf"^\s*nom_voltage : {voltage}")
     for level in LEVELS:
         read_text(os.path.join(handoff, "netlist", f"{level}.v"), rf"^module {level} ")
-        read_text(os.path.join(handoff, "spef", f"{level}.spef"), rf'^\*DESIGN "{level}"')
+        for corner in CORNERS:
+            read_text(os.path.join(handoff, "spef", f"{level}_{corner}.spef"), rf'^\*DESIGN "{level}"')
         for mode in MODES:
             read_text(os.path.join(handoff, "constraints", f"{level}_{mode}.sdc"), r"^create_clock ")
     for name in SHARED_SDC:

@@ -55,40 +55,49 @@ sram-markers: signoff-cca_top
 
 # HAND-OFF
 # The views that chip integration takes: the top's GDS, every level's LEF
-# and Liberty at every corner, the final netlists and parasitics of every
-# level, the constraints of every mode, and the documents: the specification
-# with the partition budgets, the interface with its registers, the
-# integration notes and the BIST map. The constraints keep their folder name,
-# because each mode sources the shared files as constraints/NAME.
+# and Liberty at every corner, the final netlists of every level with their
+# parasitics at every corner as sign-off extracted and timed them, the
+# constraints of every mode, and the documents: the specification with the
+# partition budgets, the interface with its registers, the integration notes
+# and the BIST map. The constraints keep their folder name, because each mode
+# sources the shared files as constraints/NAME.
 # The manifest lists every file with its size, after a check that each view
 # is there and that the top's GDS holds both partitions' layouts.
+# Release 1.2 hands off the ECO'd design: the detector's layout, views and
+# sign-off run are the ECO's, and the top's GDS is merged with them. Each
+# level's results, views and sign-off run are named by its folders below.
 handoff_dir := build/handoff
 PYTHON_EXE ?= python3
+handoff_results = $(if $(filter detector,$(1)),build/detector_eco,build/$(1))
+handoff_views = $(if $(filter channelizer,$(1)),build/abstracts,build/abstracts_eco)
+handoff_run = $(if $(filter channelizer,$(1)),build/signoff/channelizer,build/signoff/$(1)_eco)
+handoff_runs := build/handoff-runs
 
 # The top's own LEF and Liberty are for the chip, and nothing here reads them.
-top_views = $(addprefix build/abstracts/cca_top,.lef _ss.lib _tt.lib _ff.lib)
+# Its Liberty is written on the ECO'd detector's views.
+top_views = build/abstracts/cca_top.lef $(addprefix build/abstracts_eco/cca_top,_ss.lib _tt.lib _ff.lib)
 
 $(foreach corner,ss tt ff,build/abstracts/cca_top_$(corner).lib): build/abstracts/cca_top_%.lib: \
   $(foreach p,$(PARTITIONS),build/abstracts/$(p)_%.lib)
 
-handoff: route-cca_top abstracts $(top_views)
-	rm -rf $(handoff_dir)
+handoff: route-cca_top abstracts $(top_views) eco-layout
+	rm -rf $(handoff_dir) $(handoff_runs)
 	mkdir -p $(handoff_dir)/gds $(handoff_dir)/lef $(handoff_dir)/lib $(handoff_dir)/netlist \
-	  $(handoff_dir)/spef $(handoff_dir)/constraints $(handoff_dir)/doc
-	cp build/cca_top/final.gds $(handoff_dir)/gds/cca_top.gds
-	for level in $(LEVELS); do \
-	  cp build/abstracts/$$level.lef $(handoff_dir)/lef/ && \
-	  cp build/abstracts/$${level}_ss.lib build/abstracts/$${level}_tt.lib build/abstracts/$${level}_ff.lib \
-	    $(handoff_dir)/lib/ || exit 1; \
-	done
-	for level in $(LEVELS); do \
-	  cp build/$$level/final.v $(handoff_dir)/netlist/$$level.v && \
-	  cp build/$$level/final.spef $(handoff_dir)/spef/$$level.spef || exit 1; \
-	done
+	  $(handoff_dir)/spef $(handoff_dir)/constraints $(handoff_dir)/doc $(handoff_runs)
+	cp build/cca_top_eco/final.gds $(handoff_dir)/gds/cca_top.gds
+	cp build/abstracts/cca_top.lef $(handoff_dir)/lef/
+	$(foreach level,$(LEVELS),\
+	  $(if $(filter cca_top,$(level)),,cp $(call handoff_views,$(level))/$(level).lef $(handoff_dir)/lef/ &&) \
+	  cp $(foreach corner,ss tt ff,$(call handoff_views,$(level))/$(level)_$(corner).lib) $(handoff_dir)/lib/ && \
+	  cp $(call handoff_results,$(level))/final.v $(handoff_dir)/netlist/$(level).v && \
+	  $(foreach corner,SS TT FF,cp $(call handoff_run,$(level))/parasitics/$(corner).spef \
+	    $(handoff_dir)/spef/$(level)_$(shell echo $(corner) | tr A-Z a-z).spef &&) \
+	  ln -s $(CURDIR)/$(call handoff_run,$(level)) $(handoff_runs)/$(level) &&) true
 	cp constraints/*.sdc $(handoff_dir)/constraints/
 	cp doc/specification.rst doc/interface.rst doc/integration.rst doc/bist_map.rst $(handoff_dir)/doc/
 	$(MAKE) --no-print-directory handoff-constraints
-	$(PYTHON_EXE) checks/handoff_manifest.py $(handoff_dir) $(foreach p,$(PARTITIONS),$(p)=build/$(p)/final.gds)
+	$(PYTHON_EXE) checks/handoff_manifest.py $(handoff_dir) channelizer=build/channelizer/final.gds \
+	  detector=build/detector_eco/final.gds
 	@echo "hand-off views in $(handoff_dir)"
 
 # RESOLVED CONSTRAINTS
@@ -99,7 +108,7 @@ handoff: route-cca_top abstracts $(top_views)
 # and the slack must equal sign-off's. The netlists and partition views are
 # the hand-off's own copies. HANDOFF_SIGNOFF names each level's
 # sign-off run, with % for the level.
-HANDOFF_SIGNOFF ?= build/signoff/%
+HANDOFF_SIGNOFF ?= $(handoff_runs)/%
 resolved_dir := $(handoff_dir)/constraints_resolved
 read_back_dir := build/handoff-timing
 resolved_names := $(foreach level,$(LEVELS),$(foreach mode,func bist shift,$(foreach corner,SS TT FF,$(level)_$(mode)_$(corner))))
