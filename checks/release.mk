@@ -92,7 +92,8 @@ handoff: route-cca_top abstracts $(top_views) eco-layout
 	  cp $(call handoff_results,$(level))/final.v $(handoff_dir)/netlist/$(level).v && \
 	  $(foreach corner,SS TT FF,cp $(call handoff_run,$(level))/parasitics/$(corner).spef \
 	    $(handoff_dir)/spef/$(level)_$(shell echo $(corner) | tr A-Z a-z).spef &&) \
-	  ln -s $(CURDIR)/$(call handoff_run,$(level)) $(handoff_runs)/$(level) &&) true
+	  ln -s $(CURDIR)/$(call handoff_run,$(level)) $(handoff_runs)/$(level) && \
+	  ln -s $(CURDIR)/$(call handoff_results,$(level))/final.def $(handoff_runs)/$(level).def &&) true
 	cp constraints/*.sdc $(handoff_dir)/constraints/
 	cp doc/specification.rst doc/interface.rst doc/integration.rst doc/bist_map.rst $(handoff_dir)/doc/
 	$(MAKE) --no-print-directory handoff-constraints
@@ -106,8 +107,9 @@ handoff: route-cca_top abstracts $(top_views) eco-layout
 # readers without the sign-off command. Each file is read back by OpenSTA
 # alone on the netlist, the kit's Liberty and the parasitics of sign-off,
 # and the slack must equal sign-off's. The netlists and partition views are
-# the hand-off's own copies. HANDOFF_SIGNOFF names each level's
-# sign-off run, with % for the level.
+# the hand-off's own copies, and the constraints are resolved on those views
+# and each level's routed DEF. HANDOFF_SIGNOFF names each level's sign-off
+# run, with % for the level.
 HANDOFF_SIGNOFF ?= $(handoff_runs)/%
 resolved_dir := $(handoff_dir)/constraints_resolved
 read_back_dir := build/handoff-timing
@@ -152,6 +154,7 @@ split_name = name=$*; corner=$${name\#\#*_}; name=$${name%_*}; mode=$${name\#\#*
 $(resolved_dir)/%.sdc: | $(gate_liberty_files)
 	@$(split_name); \
 	SEQUENTIAL_LIBERTY=$(gate_liberty) LEVEL=$$level MODE=$$mode CORNER=$$corner PARTITIONS="$$partitions" PARASITICS=$$run/parasitics/$$corner.spef \
+	  VIEWS=$(handoff_dir) DEF=$(handoff_runs)/$$level.def \
 	  RESOLVED=$@ openroad -no_splash -exit -threads 1 checks/resolve_constraints.tcl > $(read_back_dir)/$*.resolve.log 2>&1 || \
 	  { tail -n 5 $(read_back_dir)/$*.resolve.log; echo "FAILED resolving $*, log $(read_back_dir)/$*.resolve.log"; exit 1; }
 	@grep -h '^resolved ' $(read_back_dir)/$*.resolve.log

@@ -21,7 +21,7 @@ foreach memory $memories {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
 foreach partition $partitions {
-  read_liberty build/abstracts/${partition}_[string tolower $corner].lib
+  read_liberty $::env(VIEWS)/lib/${partition}_[string tolower $corner].lib
 }
 
 # ROUTED LAYOUT
@@ -34,9 +34,9 @@ foreach memory $memories {
   read_lef $platform/lef/$memory.lef
 }
 foreach partition $partitions {
-  read_lef build/abstracts/$partition.lef
+  read_lef $::env(VIEWS)/lef/$partition.lef
 }
-read_def build/$level/final.def
+read_def $::env(DEF)
 read_spef $::env(PARASITICS)
 
 # CONSTRAINTS
