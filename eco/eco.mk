@@ -156,6 +156,7 @@ build/abstracts_eco/cca_top_%.lib: $(eco_view)/view.done build/cca_top/final.odb
 
 # The ECO keeps release 1.1's floorplan, which the utilization target judges.
 build/detector_eco/floorplan.odb: build/detector/floorplan.odb
+	@mkdir -p $(@D)
 	ln -sfn ../detector/floorplan.odb $@
 
 # The detector's clock report on the ECO layout; the channelizer's and the
