@@ -10,6 +10,29 @@ top's own LEF and Liberty were written::
 
    make handoff THREADS=8
 
+Release 1.2
+-----------
+
+In the release 1.2 run (``runs/release-1.2.rst``, a fresh clone of
+4adf087) ``make handoff THREADS=8`` followed ``make signoff`` and ended
+with exit code 0 in 113 s. The hand-off is the ECO'd design: the top's GDS
+merged with the ECO'd detector, the detector's LEF, Liberty and netlist from
+the ECO, and the top's own Liberty written on the ECO'd detector's views.
+Each level's parasitics are now sign-off's extraction at each corner
+(``spef/LEVEL_ss.spef``, ``_tt``, ``_ff``), the files that sign-off timed,
+where release 1.1 handed off one router extraction a level. The constraints
+are resolved on the hand-off's own partition views and each level's routed
+DEF, so the detector's come from its ECO layout. All 54 figures read back
+equal sign-off's::
+
+   handoff: channelizer in the top's GDS, 4 placed, 325593 instances and 232050 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 134092 instances and 104680 shapes as in its own GDS
+   handoff: 72 files in build/handoff/manifest.txt
+
+The first try of the hand-off on the ECO resolved the detector's
+constraints on release 1.1's DEF, and 13 of its figures read back up to
+0.6 ps off sign-off's, which the check failed.
+
 Release 1.1
 -----------
 
@@ -317,9 +340,9 @@ Open points
   resolved files. The constraints also source their shared files as
   ``constraints/NAME``, so they must be read from ``build/handoff`` or a
   copy of it.
-- The resolved files were compared on sign-off's parasitics, which it
-  extracts with via resistance. The hand-off SPEF is the router's own
-  extraction, and with it the same files give other figures. At SS in
+- Up to release 1.1 the hand-off SPEF was the router's own extraction, and
+  with it the resolved files gave other figures than sign-off's parasitics,
+  which it extracts with via resistance. Release 1.2 hands off sign-off's. At SS in
   ``func`` we read setup WNS 29.7 ps on the detector, 40.5 ps on the
   channelizer and 153.2 ps on the top, against sign-off's 39.6, 47.3 and
   155.5 ps. The flow's routed timing, on that SPEF, reads 29.1, 39.6 and
@@ -331,7 +354,8 @@ Open points
   partition views copied into ``build/handoff`` by hand, so the release 1.0
   manifest above lacks the 28 new files. The whole ``make handoff`` ran
   with them in the release 1.1 run (above).
-- Each level has one SPEF, from the kit's single RC set, not one per corner.
+- The kit has one RC set, so the three SPEF files of a level come from the
+  same rules.
 - That the Liberty views were written without the port drivers follows from
   ``flow/abstract.tcl``. The check does not read it from the views.
 - The SRAMs have no layout, so the top's GDS holds empty cells for them.

@@ -398,3 +398,43 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 5,199 on the SRAMs
      - 714.4 (own logic)
      - 8b6c318
+   * - functional-eco
+     - detector
+     - ECO routed, sign-off of the layout checks
+     - +54.5 (sign-off +58.6)
+     - 0
+     - +5.8 (sign-off +5.7)
+     - none reported
+     - 0
+     - 1,732.3
+     - ba12b47
+   * - release-1.2
+     - detector_eco
+     - whole sign-off, SIGNOFF PASS
+     - +54.5 (sign-off +58.6)
+     - 0
+     - +5.8 (sign-off +5.7; flat +6.6)
+     - none reported
+     - 0
+     - 1,732.3
+     - 4adf087
+   * - release-1.2
+     - cca_top_eco
+     - whole sign-off, SIGNOFF OPEN on the tool rows of drc and frozen
+     - +174.3 (sign-off +196.3; flat +50.7)
+     - 0
+     - +10.2 (sign-off +9.9; flat +6.6)
+     - none reported
+     - M4.W.3 5,199 on the SRAMs
+     - 714.4 (own logic)
+     - 4adf087
+   * - release-1.2
+     - channelizer, detector, cca_top
+     - release 1.1 rebuilt, PASS, PASS, OPEN as in release 1.1
+     - as release-1.1
+     - 0
+     - as release-1.1
+     - none reported
+     - as release-1.1
+     - as release-1.1
+     - 4adf087
