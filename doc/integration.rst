@@ -11,8 +11,15 @@ listed in ``runs/handoff.rst``.
 Every figure names the run and commit that made it, as in ``runs/``. Unless
 another is named, the figures come from the release run of 1.1, one
 ``make signoff`` from a fresh clone of 8b6c318 (``runs/release-1.1.rst``).
-The block is not signed off: the top's whole run ends ``SIGNOFF OPEN`` on
-one tool item of its DRC over the kit's SRAMs, which have no layout.
+Release 1.2 changes only the detector inside the block, by a functional ECO
+that keeps its pins and the top's own layout (``runs/release-1.2.rst``), and
+every top-level figure here holds for it unchanged: the top's sign-off
+slack, pins, clock arrivals and power were read again in the release 1.2 run
+and equal release 1.1's within 0.02 mW. The block is not signed off: the
+ECO top's whole run ends ``SIGNOFF OPEN`` on one tool item of its DRC over
+the kit's SRAMs, which have no layout, and one of its frozen check, which
+refuses a top layout equal to release 1.1's. The hand-off's parasitics are
+now sign-off's, one file a level and corner.
 
 Outline and pins
 ----------------
