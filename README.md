@@ -210,9 +210,10 @@ bench, mutants) at every level, the ECO's patches with the patched model's
 tests and the ECO detector's lock, design and bench, the channelizer's flow through placement
 with its checks, the floorplan and scan check, the equivalence proof of the
 placed channelizer and the early sign-off of every level, and ends with a
-count of passed and failed steps. At the release 1.1 commit (abd3125) it
-passed 10 of 10 steps in 681 s in a fresh clone with an empty `HOME`,
-through `.ci/run`; with the bench of the mutants run it had taken 1,053 s
+count of passed and failed steps. At the release 1.2 commit (a8e9510) it
+passed 11 of 11 steps in 614 s in a fresh clone with an empty `HOME`,
+through `.ci/run`, the ECO's step in 389 s beside the others; at release
+1.1 (abd3125) 10 steps had taken 681 s; with the bench of the mutants run it had taken 1,053 s
 at a25f2ed on an earlier machine (`runs/mutants.rst`, `runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
