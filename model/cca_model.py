@@ -269,7 +269,10 @@ def detector(chain_metrics, configurations):
     chain_metrics holds one channelizer() result per chain, all with the same
     frame count. configurations is a list of (frame, Configuration): each one
     applies from the boundary before that frame on, and words start at the
-    first of them.
+    first of them. Every entry is a new configuration, even with the values
+    of the one before, so its first frame takes no packet-detect hangover.
+    The detector's dropped cycles are not modelled, because the aligner never
+    lets the channelizers' strobes differ.
     """
     frames = min(metrics["power"].shape[0] for metrics in chain_metrics)
     chains = [by_subchannel(metrics) for metrics in chain_metrics]
@@ -277,14 +280,17 @@ def detector(chain_metrics, configurations):
 
     completed_energy = np.zeros(BRANCHES, dtype=np.int64)
     idle = np.zeros(BRANCHES, dtype=np.int64)
+    hangover = np.zeros(BRANCHES, dtype=bool)
     configuration = None
     next_configuration = 0
     words = []
 
     for m in range(frames):
+        fresh = False
         while next_configuration < len(schedule) and schedule[next_configuration][0] <= m:
             configuration = schedule[next_configuration][1]
             next_configuration += 1
+            fresh = True
         if configuration is None:
             continue
 
@@ -303,8 +309,12 @@ def detector(chain_metrics, configurations):
         # packet and energy detect
         magnitude = corr_re * corr_re + corr_im * corr_im
         assert magnitude.max() < 1 << 42 and power.max() < 1 << SUM_BITS
-        pd = (power > configuration.power_floor) & (magnitude * (1 << 18) >= configuration.pd_threshold * power * power)
+        detected = (power > configuration.power_floor) & (magnitude * (1 << 18) >= configuration.pd_threshold * power * power)
         ed = (energy >= configuration.ed_threshold) | (completed_energy >= configuration.ed_threshold)
+
+        # hangover of one frame, none into a new configuration
+        pd = detected | (hangover & (not fresh))
+        hangover = detected
         busy = pd | ed
 
         # idle timers and completed energy
@@ -312,7 +322,9 @@ def detector(chain_metrics, configurations):
         if m % ENERGY_FRAMES == ENERGY_FRAMES - 1:
             completed_energy = energy.copy()
 
+        # the primary is never punctured
         puncture = busy | (idle < configuration.pifs_frames)
+        puncture[configuration.primary] = False
         words.append((m, cca_word(mask_of(pd), mask_of(ed), mask_of(puncture),
                                   primary_busy(list(busy), configuration.primary))))
     return words

@@ -10,6 +10,7 @@ module channel_state (
   input  logic        result_accept,
   input  logic        result_last,
   input  logic        result_configured,
+  input  logic        result_fresh,
   input  logic [3:0]  result_subchannel,
   input  logic        result_pd,
   input  logic        result_ed,
@@ -25,11 +26,15 @@ module channel_state (
   logic [15:0]       pd_bits;
   logic [15:0]       ed_bits;
   logic [15:0]       punctured_bits;
+  logic [15:0]       hangover_bits;
   logic [15:0]       write;
+  logic              reported_pd;
   logic              busy;
   logic [11:0]       idle_written;
 
-  assign busy = result_pd || result_ed;
+  // The first frame of a new configuration takes no hangover from the frame before it.
+  assign reported_pd = result_pd || (hangover_bits[result_subchannel] && !result_fresh);
+  assign busy        = reported_pd || result_ed;
 
   always_comb begin
     idle_written = idle[result_subchannel];
@@ -45,6 +50,7 @@ module channel_state (
     logic        pd_bit;
     logic        ed_bit;
     logic        punctured_bit;
+    logic        hangover_bit;
 
     assign write[s] = result_valid && result_accept && result_subchannel == 4'(s);
 
@@ -61,11 +67,13 @@ module channel_state (
         pd_bit        <= 1'b0;
         ed_bit        <= 1'b0;
         punctured_bit <= 1'b0;
+        hangover_bit  <= 1'b0;
       end else begin
         idle_count    <= idle_written;
-        pd_bit        <= result_pd;
+        pd_bit        <= reported_pd;
         ed_bit        <= result_ed;
         punctured_bit <= busy || result_idle_short;
+        hangover_bit  <= result_pd;
       end
     end
 
@@ -73,6 +81,7 @@ module channel_state (
     assign pd_bits[s]        = pd_bit;
     assign ed_bits[s]        = ed_bit;
     assign punctured_bits[s] = punctured_bit;
+    assign hangover_bits[s]  = hangover_bit;
   end
 
   // IDLE LOOKUP
@@ -95,18 +104,22 @@ module channel_state (
   logic [15:0] ed_next;
   logic [15:0] punctured_next;
   logic [15:0] busy_next;
+  logic [15:0] puncture_mask;
   logic [3:0]  primary_busy;
   logic        word_ready;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      pd_next[s]        = write[s] ? result_pd : pd_bits[s];
+      pd_next[s]        = write[s] ? reported_pd : pd_bits[s];
       ed_next[s]        = write[s] ? result_ed : ed_bits[s];
       punctured_next[s] = write[s] ? busy || result_idle_short : punctured_bits[s];
     end
   end
 
   assign busy_next = pd_next | ed_next;
+
+  // The primary subchannel is never punctured.
+  assign puncture_mask = ~(16'd1 << result_primary);
 
   assign primary_busy[0] = busy_next[result_primary];
   assign primary_busy[1] = |busy_next[{result_primary[3:1], 1'b0} +: 2];
@@ -130,7 +143,7 @@ module channel_state (
     if (!reset_n)
       cca_word <= '0;
     else
-      cca_word <= {primary_busy, punctured_next, ed_next, pd_next};
+      cca_word <= {primary_busy, punctured_next & puncture_mask, ed_next, pd_next};
   end
 
   always_ff @(posedge clk) begin

@@ -60,7 +60,9 @@ module detector (
   logic [11:0] pifs_frames;
   logic [3:0]  primary;
   logic        configured;
+  logic        fresh;
   logic        frame_gap;
+  logic        frame_end;
 
   detector_config u_config (
     .clk              (clk),
@@ -74,13 +76,15 @@ module detector (
     .cfg_pifs_frames  (cfg_pifs_frames),
     .cfg_primary      (cfg_primary),
     .frame_gap        (frame_gap),
+    .frame_end        (frame_end),
     .chain_mask       (chain_mask),
     .pd_threshold     (pd_threshold),
     .power_floor      (power_floor),
     .ed_threshold     (ed_threshold),
     .pifs_frames      (pifs_frames),
     .primary          (primary),
-    .configured       (configured)
+    .configured       (configured),
+    .fresh            (fresh)
   );
 
   // ALIGNMENT AND SUMS
@@ -119,6 +123,8 @@ module detector (
     .align_error       (align_error)
   );
 
+  assign frame_end = set_strobe && set_last;
+
   // ENERGY DETECT
 
   logic ed;
@@ -144,6 +150,7 @@ module detector (
   logic        result_valid;
   logic        result_pd;
   logic [12:0] result_sideband;
+  logic        result_fresh;
 
   assign set_sideband = {set_accept, set_last, configured, set_subchannel, ed, idle_short, primary};
 
@@ -160,9 +167,11 @@ module detector (
     .threshold    (pd_threshold),
     .power_floor  (power_floor),
     .in_sideband  (set_sideband),
+    .in_fresh     (fresh),
     .out_valid    (result_valid),
     .pd           (result_pd),
-    .out_sideband (result_sideband)
+    .out_sideband (result_sideband),
+    .out_fresh    (result_fresh)
   );
 
   // SUBCHANNEL STATE AND WORD
@@ -188,6 +197,7 @@ module detector (
     .result_accept     (result_accept),
     .result_last       (result_last),
     .result_configured (result_configured),
+    .result_fresh      (result_fresh),
     .result_subchannel (result_subchannel),
     .result_pd         (result_pd),
     .result_ed         (result_ed),

@@ -11,13 +11,15 @@ module detector_config (
   input  logic [11:0] cfg_pifs_frames,
   input  logic [3:0]  cfg_primary,
   input  logic        frame_gap,
+  input  logic        frame_end,
   output logic [3:0]  chain_mask,
   output logic [15:0] pd_threshold,
   output logic [21:0] power_floor,
   output logic [21:0] ed_threshold,
   output logic [11:0] pifs_frames,
   output logic [3:0]  primary,
-  output logic        configured
+  output logic        configured,
+  output logic        fresh
 );
 
   // INPUT REGISTERS
@@ -86,5 +88,29 @@ module detector_config (
   end
 
   assign {primary, pifs_frames, ed_threshold, power_floor, pd_threshold, chain_mask} = applied;
+
+  // NEW CONFIGURATION FLAG
+
+  // The applied copy reloads in every gap cycle, so a transfer is marked until it is applied. The
+  // frame that follows carries the flag, and a flag set in the gap after a frame's last metric wins.
+  logic changed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      changed <= 1'b0;
+    else if (valid_in)
+      changed <= 1'b1;
+    else if (apply)
+      changed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      fresh <= 1'b0;
+    else if (apply && changed)
+      fresh <= 1'b1;
+    else if (frame_end)
+      fresh <= 1'b0;
+  end
 
 endmodule

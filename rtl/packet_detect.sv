@@ -12,9 +12,11 @@ module packet_detect #(
   input  logic [15:0]               threshold,
   input  logic [21:0]               power_floor,
   input  logic [SIDEBAND_WIDTH-1:0] in_sideband,
+  input  logic                      in_fresh,
   output logic                      out_valid,
   output logic                      pd,
-  output logic [SIDEBAND_WIDTH-1:0] out_sideband
+  output logic [SIDEBAND_WIDTH-1:0] out_sideband,
+  output logic                      out_fresh
 );
 
   // STAGE VALIDS AND CLOCKS
@@ -22,9 +24,11 @@ module packet_detect #(
   logic [6:0]                      valid;
   logic [6:1]                      stage_clock;
   logic [6:0][SIDEBAND_WIDTH-1:0]  sideband;
+  logic [6:0]                      fresh;  // first frame of a new configuration
 
   assign valid[0]    = in_valid;
   assign sideband[0] = in_sideband;
+  assign fresh[0]    = in_fresh;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -43,15 +47,19 @@ module packet_detect #(
     );
 
     always_ff @(posedge stage_clock[k]) begin
-      if (!reset_n)
+      if (!reset_n) begin
         sideband[k] <= '0;
-      else
+        fresh[k]    <= 1'b0;
+      end else begin
         sideband[k] <= sideband[k-1];
+        fresh[k]    <= fresh[k-1];
+      end
     end
   end
 
   assign out_valid    = valid[6];
   assign out_sideband = sideband[6];
+  assign out_fresh    = fresh[6];
 
   // MAGNITUDES AND FLOOR
 

@@ -65,3 +65,14 @@ output_pct = [0.0, 60.0]
 name = ["scan_*"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
+
+# FAULTS
+# Each undoes one change of the functional ECO after release 1.1 in the RTL,
+# and the bench must catch it.
+[[fault]]
+patch = "tests/faults/no_hangover.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/primary_punctured.patch"
+fails = "bench"

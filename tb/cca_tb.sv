@@ -52,6 +52,8 @@ module cca_tb;
   localparam logic [3:0] EVENT_PAUSE_CONFIG = 4'd8;    // argument: index of a further configuration
   localparam logic [3:0] EVENT_LAUNCH_MASK = 4'd9;     // argument: chain mask, written as the stream goes on
   localparam logic [3:0] EVENT_PAUSE_SWEEP = 4'd10;    // argument: {resume delay in core cycles, chain mask}
+  localparam logic [3:0] EVENT_SWEEP_PRIMARY = 4'd11;  // argument: {resume delay in core cycles, primary}
+  localparam logic [3:0] EVENT_PAUSE_PRIMARY = 4'd12;  // argument: primary
 
   // PACES
   localparam int PACE_THREE = 0;
@@ -602,7 +604,13 @@ module cca_tb;
         write_configuration(sample_memory[2 + argument][79:0]);
       end
       EVENT_PAUSE_SWEEP:
-        sweep_mask(argument[11:4], argument[3:0]);
+        sweep_write(CHAIN_MASK_ADDRESS, argument[11:4], argument[3:0]);
+      EVENT_SWEEP_PRIMARY:
+        sweep_write(PRIMARY_ADDRESS, argument[11:4], argument[3:0]);
+      EVENT_PAUSE_PRIMARY: begin
+        apb_write(PRIMARY_ADDRESS, {28'h0, argument[3:0]});
+        await_transfer();
+      end
       default:
         fail($sformatf("case %s has an unknown event %0d", case_name, code));
     endcase
@@ -633,15 +641,15 @@ module cca_tb;
 
   // The write starts three pclk cycles after a reference edge of pclk, and the
   // stream resumes a given number of core cycles after that edge, so that
-  // over the trials the mask reaches the core in every cycle around the
+  // over the trials the new value reaches the core in every cycle around the
   // first metric of a frame.
-  task automatic sweep_mask(input int delay, input logic [3:0] mask);
+  task automatic sweep_write(input logic [11:0] address, input int delay, input logic [3:0] value);
     @(negedge pclk);
     background++;
     fork
       begin
         repeat (2) @(negedge pclk);
-        apb_write(CHAIN_MASK_ADDRESS, {28'h0, mask});
+        apb_write(address, {28'h0, value});
         background--;
       end
     join_none
@@ -705,7 +713,7 @@ module cca_tb;
       code = line[83:80];
       argument = line[95:84];
       if (code inside {EVENT_PAUSE_SKEW, EVENT_PAUSE_MASK, EVENT_DEAD_CHAIN, EVENT_PAUSE_STATUS, EVENT_PAUSE_CONFIG,
-                       EVENT_PAUSE_SWEEP}) begin
+                       EVENT_PAUSE_SWEEP, EVENT_SWEEP_PRIMARY, EVENT_PAUSE_PRIMARY}) begin
         pause_event(code, argument);
         if (next_cycle <= cycle)
           next_cycle = cycle + 1;
@@ -1067,6 +1075,20 @@ module cca_tb;
     start(1'b0);
     run_stream("apb_reset", PACE_THREE, 1'b1);
     await_background();
+    primary_sweep_phase();
+  endtask
+
+  // A PRIMARY write reaches the core in a different cycle of each trial, and
+  // the hangover must be dropped in exactly the first frame that carries the
+  // new primary. Each word may be the word of either frame, so a candidate
+  // stays in after a mismatch.
+  task automatic primary_sweep_phase();
+    pulse_core_reset(1'b0);
+    await_ready(1'b1);
+    word_by_word = 1'b1;
+    run_stream("primary_sweep", PACE_THREE, 1'b1);
+    await_background();
+    word_by_word = 1'b0;
   endtask
 
   task automatic test_skew();
@@ -1137,6 +1159,32 @@ module cca_tb;
   task automatic test_fullscale();
     start(1'b0);
     run_stream("fullscale", PACE_THREE, 1'b1);
+    hangover_phase();
+  endtask
+
+  // Packet-detect hangover through correlation dips, configuration writes
+  // and a PRIMARY change, then a core reset in mid-packet. The case is played
+  // again after the reset on the configuration that the core asks for again.
+  task automatic hangover_phase();
+    logic [79:0] configuration;
+    pulse_core_reset(1'b0);
+    await_ready(1'b1);
+    run_stream("hangover", PACE_THREE, 1'b1);
+    pulse_core_reset(1'b0);
+    await_ready(1'b1);
+    load_case("hangover_reset");
+    configure_case();
+    play(PACE_THREE);
+    await_background();
+    if (words_seen < words_required)
+      fail($sformatf("case %s: %0d words seen before the reset, %0d expected", case_name, words_seen, words_required));
+    $display("case %s: %0d words matched the model", case_name, words_seen);
+    configuration = {case_primary, case_pifs_frames, case_mask, case_pd_threshold, case_power_floor, case_ed_threshold};
+    load_case("hangover");
+    if (configuration !== {case_primary, case_pifs_frames, case_mask, case_pd_threshold, case_power_floor, case_ed_threshold})
+      fail("the hangover cases must share one configuration");
+    play(PACE_THREE);
+    await_words();
   endtask
 
   // Thresholds placed exactly at the model's sums, first for a tone that
