@@ -30,3 +30,6 @@ export ABSTRACT_WRITER := tools/abstract_lef.tcl
 # block the ECO keeps to the ends that miss and leaves standing cells where
 # they are.
 ECO_REPAIR_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# The same holds at global route: hold repair pads only the ends that miss.
+ROUTE_REPAIR_OPTIONS := -hold_missed_only
