@@ -22,7 +22,6 @@ include checks/checks.mk
 include tools/verify.mk
 include tools/targets.mk
 include checks/release.mk
-include eco/eco.mk
 
 # A stage runs again only when the content of its inputs or its command has
 # changed. The recipe keeps a hash of both beside the output, and an output
@@ -47,8 +46,38 @@ define stage
 	fi
 endef
 
-layout_env = LEVEL=$* MODE=$(1) BUILD_DIR=build/$* SDC=$(SDC_DIR)/$*_$(1).sdc
-level_views = flow/views.tcl flow/%.tcl
+# PLATFORM
+# The kit's clock gates have a falling CLK to GCLK arc whose condition is
+# true whenever the gate is open. Where scan_en holds a gate open, as in
+# shift, the timer then disables the plain CLK to GCLK arc, and the registers
+# behind the gate see only the falling edge. Layout reads copies of the kit's
+# sequential Liberty without that condition, as sign-off times them, so that
+# every stage times and repairs those registers in shift. The rest of the kit
+# is linked as it stands. The stamp holds the copies' hashes, so that the
+# stages run again only when their content changes.
+flow_platform := build/platform
+flow_sequential := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+flow_sequential_files := $(addprefix $(flow_platform)/lib/NLDM/,$(flow_sequential))
+
+$(flow_platform)/platform.done: $(flow_sequential_files)
+	for entry in $(PLATFORM_DIR)/*; do \
+	  [ "$$(basename $$entry)" = lib ] || ln -sfn $$entry $(flow_platform)/; \
+	done
+	for entry in $(PLATFORM_DIR)/lib/NLDM/*; do \
+	  [ -e $(flow_platform)/lib/NLDM/$$(basename $$entry) ] || ln -s $$entry $(flow_platform)/lib/NLDM/; \
+	done
+	sha256sum $(flow_sequential_files) | cut -d' ' -f1 > $@
+
+$(flow_platform)/lib/NLDM/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -ne 'print unless $$fall && /^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$$/; $$fall = /timing_type : combinational_fall;/' $< > $@.part
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.part) )); \
+	echo "$*: $$removed clock gate conditions removed"; \
+	[ $$removed -gt 0 ] || { echo "FAILED: no clock gate condition found in $*"; exit 1; }
+	@mv $@.part $@
+
+layout_env = LEVEL=$* MODE=$(1) BUILD_DIR=build/$* SDC=$(SDC_DIR)/$*_$(1).sdc PLATFORM_DIR=$(flow_platform)
+level_views = flow/views.tcl flow/%.tcl $(flow_platform)/platform.done
 abstracts = $(foreach p,$(PARTITIONS),build/abstracts/$(p).lef build/abstracts/$(p)_ss.lib)
 
 .PHONY: synth floorplan place abstracts images route
@@ -138,7 +167,7 @@ build/cca_top/global_route.odb build/cca_top/eco.odb build/cca_top/final_timing.
 # GLOBAL ROUTE
 # Global routes, then repair on their parasitics and an incremental route.
 build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
-	$(call stage,$(call layout_env,func) $(call layout,flow/global_route.tcl))
+	$(call stage,$(call layout_env,func) ROUTE_REPAIR_OPTIONS="$(ROUTE_REPAIR_OPTIONS)" $(call layout,flow/global_route.tcl))
 
 # DETAILED ROUTE
 # Fill, then the detailed route.

@@ -5,7 +5,7 @@
 CI_LANE_1 := model function-channelizer
 CI_LANE_2 := function-detector early-cca_top
 CI_LANE_3 := function-cca_top
-CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector function-eco
+CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector
 CI_LANES := 1 2 3 4
 
 # Threads of each lane, 12 in all. At 2 threads a lane, the top's mutants took
@@ -55,15 +55,6 @@ CI_CHECKS_cca_top := $(CI_CHECKS),coverage
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j $(THREADS) --out build/ci/signoff/$* 2>&1 | tee build/ci/signoff_$*.out
 	checks/verdict.sh build/ci/signoff_$*.out
-
-# FUNCTIONAL ECO
-# The ECO's patches applied to a copy of the sources, the patched model's own
-# tests, and the lock, design and bench of the ECO'd detector.
-ci-function-eco:
-	$(MAKE) --no-print-directory eco-copy
-	python3 $(ECO_DIR)/model/test_model.py
-	signoff run signoff/detector_eco.toml --only lock,design,bench -j $(THREADS) --out build/ci/signoff/detector_eco 2>&1 | tee build/ci/signoff_detector_eco.out
-	checks/verdict.sh build/ci/signoff_detector_eco.out
 
 # CHANNELIZER FLOW
 # Placement ends with the flow's own checks: unconstrained endpoints,

@@ -63,42 +63,34 @@ sram-markers: signoff-cca_top
 # sources the shared files as constraints/NAME.
 # The manifest lists every file with its size, after a check that each view
 # is there and that the top's GDS holds both partitions' layouts.
-# Release 1.2 hands off the ECO'd design: the detector's layout, views and
-# sign-off run are the ECO's, and the top's GDS is merged with them. Each
-# level's results, views and sign-off run are named by its folders below.
 handoff_dir := build/handoff
 PYTHON_EXE ?= python3
-handoff_results = $(if $(filter detector,$(1)),build/detector_eco,build/$(1))
-handoff_views = $(if $(filter channelizer,$(1)),build/abstracts,build/abstracts_eco)
-handoff_run = $(if $(filter channelizer,$(1)),build/signoff/channelizer,build/signoff/$(1)_eco)
 handoff_runs := build/handoff-runs
 
 # The top's own LEF and Liberty are for the chip, and nothing here reads them.
-# Its Liberty is written on the ECO'd detector's views.
-top_views = build/abstracts/cca_top.lef $(addprefix build/abstracts_eco/cca_top,_ss.lib _tt.lib _ff.lib)
+top_views = build/abstracts/cca_top.lef $(addprefix build/abstracts/cca_top,_ss.lib _tt.lib _ff.lib)
 
 $(foreach corner,ss tt ff,build/abstracts/cca_top_$(corner).lib): build/abstracts/cca_top_%.lib: \
   $(foreach p,$(PARTITIONS),build/abstracts/$(p)_%.lib)
 
-handoff: route-cca_top abstracts $(top_views) eco-layout
+handoff: route-cca_top abstracts $(top_views)
 	rm -rf $(handoff_dir) $(handoff_runs)
 	mkdir -p $(handoff_dir)/gds $(handoff_dir)/lef $(handoff_dir)/lib $(handoff_dir)/netlist \
 	  $(handoff_dir)/spef $(handoff_dir)/constraints $(handoff_dir)/doc $(handoff_runs)
-	cp build/cca_top_eco/final.gds $(handoff_dir)/gds/cca_top.gds
-	cp build/abstracts/cca_top.lef $(handoff_dir)/lef/
+	cp build/cca_top/final.gds $(handoff_dir)/gds/cca_top.gds
+	cp $(foreach level,$(LEVELS),build/abstracts/$(level).lef) $(handoff_dir)/lef/
 	$(foreach level,$(LEVELS),\
-	  $(if $(filter cca_top,$(level)),,cp $(call handoff_views,$(level))/$(level).lef $(handoff_dir)/lef/ &&) \
-	  cp $(foreach corner,ss tt ff,$(call handoff_views,$(level))/$(level)_$(corner).lib) $(handoff_dir)/lib/ && \
-	  cp $(call handoff_results,$(level))/final.v $(handoff_dir)/netlist/$(level).v && \
-	  $(foreach corner,SS TT FF,cp $(call handoff_run,$(level))/parasitics/$(corner).spef \
+	  cp $(foreach corner,ss tt ff,build/abstracts/$(level)_$(corner).lib) $(handoff_dir)/lib/ && \
+	  cp build/$(level)/final.v $(handoff_dir)/netlist/$(level).v && \
+	  $(foreach corner,SS TT FF,cp build/signoff/$(level)/parasitics/$(corner).spef \
 	    $(handoff_dir)/spef/$(level)_$(shell echo $(corner) | tr A-Z a-z).spef &&) \
-	  ln -s $(CURDIR)/$(call handoff_run,$(level)) $(handoff_runs)/$(level) && \
-	  ln -s $(CURDIR)/$(call handoff_results,$(level))/final.def $(handoff_runs)/$(level).def &&) true
+	  ln -s $(CURDIR)/build/signoff/$(level) $(handoff_runs)/$(level) && \
+	  ln -s $(CURDIR)/build/$(level)/final.def $(handoff_runs)/$(level).def &&) true
 	cp constraints/*.sdc $(handoff_dir)/constraints/
 	cp doc/specification.rst doc/interface.rst doc/integration.rst doc/bist_map.rst $(handoff_dir)/doc/
 	$(MAKE) --no-print-directory handoff-constraints
 	$(PYTHON_EXE) checks/handoff_manifest.py $(handoff_dir) channelizer=build/channelizer/final.gds \
-	  detector=build/detector_eco/final.gds
+	  detector=build/detector/final.gds
 	@echo "hand-off views in $(handoff_dir)"
 
 # RESOLVED CONSTRAINTS
@@ -127,23 +119,10 @@ handoff-constraints:
 handoff-read-back: $(foreach name,$(resolved_names),$(read_back_dir)/$(name).log)
 
 # CLOCK GATES
-# The kit's clock gates have a falling CLK to GCLK arc whose condition is
-# true whenever the gate is open. Where scan_en holds a gate open, as in
-# shift, the timer then disables the plain CLK to GCLK arc, so the registers
-# behind the gate see only the falling clock edge. Both sessions read copies
-# of the kit's sequential Liberty without that condition, as sign-off times
-# them.
-gate_liberty := $(read_back_dir)/liberty
-gate_liberty_files := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,$(gate_liberty)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
-
-$(gate_liberty)/%.lib:
-	@mkdir -p $(@D)
-	perl -ne 'print unless $$fall && /^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$$/; $$fall = /timing_type : combinational_fall;/' \
-	  $(PLATFORM_DIR)/lib/NLDM/$*.lib > $@.part
-	@removed=$$(( $$(wc -l < $(PLATFORM_DIR)/lib/NLDM/$*.lib) - $$(wc -l < $@.part) )); \
-	echo "$*: $$removed clock gate conditions removed"; \
-	[ $$removed -gt 0 ] || { echo "FAILED: no clock gate condition found in $*"; exit 1; }
-	@mv $@.part $@
+# Both sessions read the flow's copies of the kit's sequential Liberty,
+# without the clock gates' falling-arc condition, as sign-off times them.
+gate_liberty := $(flow_platform)/lib/NLDM
+gate_liberty_files := $(flow_sequential_files)
 
 # A name splits into level, mode and corner from the end, since the top's
 # name holds an underscore.
