@@ -124,3 +124,10 @@ proc floorplan_pins {width height} {
 # GLOBAL ROUTE
 set route_adjustment_low 0.25
 set route_adjustment_high 0.15
+
+# HOLD REPAIR
+# Hold waits for the extracted wires of the routed top. Its long nets to the
+# partition pins read hold 6.5 ps worse on average on global-route parasitics
+# than extracted, and 23.6 ps worse at the tenth percentile, so buffers added
+# there fixed paths that the routed top did not need.
+set route_hold_repair 0

@@ -209,7 +209,10 @@ report_scenes "tree built"
 if {![info exists tree_setup_margin]} {
   set tree_setup_margin 0
 }
-repair_timing -setup -hold -setup_margin $tree_setup_margin -hold_margin $hold_margin -max_buffer_percent 40
+# Setup only. Hold is repaired on global-route parasitics once the tree's
+# wires are routed: buffers added here, on placement estimates, fixed paths
+# that the routed design did not need.
+repair_timing -setup -setup_margin $tree_setup_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

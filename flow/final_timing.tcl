@@ -23,3 +23,29 @@ foreach mode $modes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
+
+# UNCONSTRAINED ENDPOINTS
+# Each mode's count, to set beside sign-off's constrained check. The timer
+# warns once with the count; any other line stops the stage.
+set counts {}
+foreach mode $modes {
+  set_mode $mode
+  utl::redirectStringBegin
+  check_setup -unconstrained_endpoints
+  set setup_log [utl::redirectStringEnd]
+  set count 0
+  foreach line [split [string trim $setup_log] \n] {
+    if {$line eq "" || [string match {*STA-1556*} $line]} {
+      continue
+    }
+    if {![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+      error "routed timing: unparsed line from check_setup in $mode: $line"
+    }
+  }
+  lappend counts "$mode $count"
+}
+set_mode func
+set report [open $::env(REPORT) a]
+puts $report "routed unconstrained endpoints: [join $counts {, }]"
+close $report
+puts "routed unconstrained endpoints: [join $counts {, }]"

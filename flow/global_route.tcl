@@ -23,7 +23,19 @@ repair_design
 if {![info exists route_setup_margin]} {
   set route_setup_margin 0
 }
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -max_buffer_percent 40
+# Hold is repaired here first, on global-route parasitics, unless the level
+# leaves it to the routed wires. Options that keep the router's hold repair
+# to the ends that miss come from the make files.
+set options {}
+if {[info exists ::env(ROUTE_REPAIR_OPTIONS)]} {
+  set options $::env(ROUTE_REPAIR_OPTIONS)
+}
+set repairs {-setup -hold}
+if {[info exists route_hold_repair] && !$route_hold_repair} {
+  set repairs {-setup}
+}
+repair_timing {*}$repairs -setup_margin $route_setup_margin -hold_margin $hold_margin -max_buffer_percent 40 \
+  {*}$options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
 check_placement -verbose

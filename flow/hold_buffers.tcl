@@ -561,6 +561,7 @@ note [format "hold %s: %d functional buffers classed by an endpoint whose worst 
 # what is left, taken from the path without derates, so the means add up.
 # The worst is the endpoint with the largest need.
 set parts {skew ocv uncertainty margin left}
+set unneeded 0
 foreach class [concat $class_names untimed] {
   set buffers 0
   set area 0.0
@@ -619,5 +620,13 @@ foreach class [concat $class_names untimed] {
     append line " at [dict get $worst endpoint] in [dict get $worst scene]"
   }
   note $line
+  if {$class ne "untimed" && [llength $needs] == 0} {
+    incr unneeded $buffers
+  }
 }
+
+# UNNEEDED
+# A class none of whose endpoints is below the margin with every hold buffer
+# taken out did not need its buffers on the routed design.
+note [format "hold %s: %d buffers in classes with no endpoint below %d ps without them" $level $unneeded $hold_margin]
 close $report

@@ -133,7 +133,9 @@ report_clock_skew
 report_scenes "tree built"
 
 # REPAIR
-repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent 40
+# Setup only, as in the partitions. Hold waits for global-route parasitics,
+# where the partition pins' paths are timed on routed estimates too.
+repair_timing -setup -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
