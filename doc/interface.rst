@@ -455,7 +455,7 @@ frame in which the subchannel's metric was taken, so a subchannel whose
 condition held in frame m-1 reports ``pd`` in frame m too. A preamble whose
 correlation dips below the threshold for one frame is therefore not reported
 idle between. Busy, the idle counter, the puncturing bit and the primary
-bits all follow the reported ``pd``. Energy detect is unchanged.
+bits all follow the reported ``pd``. Energy detect has no hangover.
 
 ``first`` is 1 in the first frame under a new configuration, so a hangover
 never carries from one configuration into the next. Every configuration
@@ -494,15 +494,8 @@ After the last bin of a frame the word is issued:
 The puncturing bit uses ``idle[s]`` as updated in the same frame. The
 primary 20 MHz subchannel is never punctured, so bit 32 + p of the word reads
 0 for the frame's primary p, and the primary's state is in bit 48. Bit 48 is
-the primary's busy alone, so an idle time below PIFS on the primary no longer
-shows in the word. The other fifteen bitmap bits are as before.
-
-Release 1.1's RTL differs from this in two ways. It reports the raw
-condition as ``pd``, with no hangover, so busy, the idle counter, the
-puncturing bit and the primary bits follow the raw condition. It also sets
-bit 32 + p like the other bitmap bits. Release 1.2 makes both changes as a
-functional ECO of the detector (specification, section "Functional ECO after
-release 1.1").
+the primary's busy alone, so an idle time below PIFS on the primary does not
+show in the word.
 
 Word m reflects metric frame m. Words are issued only after a configuration
 has arrived since the last core reset. A new configuration is applied by the
