@@ -7,6 +7,13 @@ set utilization 0.58
 set aspect_ratio 0.21
 set signal_layers M2-M6
 
+# The outline stays the one that the utilization target gave at RTL freeze,
+# which the die-area limit holds. The RTL change after the freeze added 24
+# registers and their logic inside it.
+proc floorplan_outline {} {
+  return {113.67 23.76}
+}
+
 # HOLD MARGIN
 # Hold repair aims this far above zero at every stage. Sign-off read the
 # routed hold up to 0.8 ps below the flow's, and flat timing reads the same
