@@ -30,6 +30,14 @@ set scan_chains 3
 # arrive within one step of the core registers.
 set test_clock_cell BUFx4_ASAP7_75t_L
 set test_clock_step 20
+
+# On the routed top, a leaf of clk whose registers arrive earlier than this
+# before the mean of the top's clk registers gets delay buffers of this
+# cell ahead of it. (ps)
+set leaf_clock clk
+set leaf_spread 10
+set leaf_delay_cell BUFx2_ASAP7_75t_L
+
 set scan_clock_order {pclk clk}
 # The scan inputs are timed in the shift mode alone, so the endpoints that
 # only they reach are left open in func.

@@ -106,6 +106,59 @@ proc cell_state {} {
 }
 set cells_before [cell_state]
 
+# CLOCK LEAVES
+# A level that sets leaf_spread has its early clock leaves delayed on the
+# routed wires, where placement estimates of its clock nets had been too far
+# off to balance them: the builder left small free leaves 20 ps ahead of the
+# mean and the branches under the clock gates 20 ps behind it. Each leaf
+# whose registers arrive earlier than leaf_spread before the mean of the
+# level's registers of its clock, at the slow corner, gets delay buffers
+# ahead of it until they arrive within that spread. Their nets are routed
+# with the repair's.
+if {[info exists leaf_spread]} {
+  set_scene func_slow
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+  }
+  set leaf_registers {}
+  set leaves {}
+  foreach pin [all_registers -clock $leaf_clock -clock_pins -edge_triggered] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    lappend leaf_registers $pin
+    foreach iterm [[[$block findITerm [get_full_name $pin]] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend leaves [[$iterm getInst] getName] $pin
+      }
+    }
+  }
+  set leaf_mean [mean_arrival $leaf_registers]
+  set leaf_means [lsort -real [lmap {name pins} $leaves {mean_arrival $pins}]]
+  note [format "eco %s: %d leaves of %s, their registers' means %.1f to %.1f ps, all registers at %.1f ps" \
+    $::env(LEVEL) [dict size $leaves] $leaf_clock [lindex $leaf_means 0] [lindex $leaf_means end] $leaf_mean]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name pins} $leaves {
+    set leaf_before [mean_arrival $pins]
+    set leaf_inst [$block findInst $name]
+    set delays 0
+    while {$delays < 3 && [mean_arrival $pins] < $leaf_mean - $leaf_spread} {
+      lassign [$leaf_inst getLocation] x y
+      insert_buffer -buffer_cell $leaf_delay_cell -load_pins [get_pins $name/A] -buffer_name clock_leaf_delay \
+        -net_name clock_leaf_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr delays
+    }
+    if {$delays > 0} {
+      note [format "eco %s: leaf %s of %d registers at %.1f ps, %d delay buffers bring them to %.1f ps" $::env(LEVEL) \
+        $name [llength $pins] $leaf_before $delays [mean_arrival $pins]]
+    }
+  }
+}
+
 # REPAIR
 # Only sizing and buffering: no pin swaps, copies of gates or buffers taken
 # out, so that the netlist keeps its structure around the changes. Options

@@ -133,8 +133,8 @@ report_clock_skew
 report_scenes "tree built"
 
 # REPAIR
-# Setup only, as in the partitions. Hold waits for global-route parasitics,
-# where the partition pins' paths are timed on routed estimates too.
+# Setup only. Hold waits for the routed top's extracted wires (the level's
+# route_hold_repair).
 repair_timing -setup -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
