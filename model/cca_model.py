@@ -271,8 +271,8 @@ def detector(chain_metrics, configurations):
     applies from the boundary before that frame on, and words start at the
     first of them. Every entry is a new configuration, even with the values
     of the one before, so its first frame takes no packet-detect hangover.
-    The detector's dropped cycles are not modelled, because the aligner never
-    lets the channelizers' strobes differ.
+    The aligner never lets the channelizers' strobes differ, so no cycle is
+    dropped here; detector_cycles() takes the detector's own ports.
     """
     frames = min(metrics["power"].shape[0] for metrics in chain_metrics)
     chains = [by_subchannel(metrics) for metrics in chain_metrics]
@@ -328,6 +328,109 @@ def detector(chain_metrics, configurations):
         words.append((m, cca_word(mask_of(pd), mask_of(ed), mask_of(puncture),
                                   primary_busy(list(busy), configuration.primary))))
     return words
+
+
+# DETECTOR PORTS
+def detector_cycles(cycles, configurations):
+    """CCA words from the metric cycles at the detector's ports, dropped cycles included.
+
+    cycles lists the cycles in which any chain strobes, in order, each as four
+    entries, one a chain: None without a strobe, or (subchannel, corr_re,
+    corr_im, power, energy). configurations is a list of (index,
+    Configuration): the detector holds that configuration before cycle index
+    and applies it at the first frame boundary at or after that cycle. Every
+    entry is a new configuration, and of several at one boundary the last
+    applies. Before the first configuration every chain must strobe in the
+    same cycles with the same subchannel, because the mask is not yet known.
+
+    Returns (words, dropped, applied): words as (frame, word, index of the
+    frame's last cycle), dropped as the indices of the cycles dropped for
+    alignment, and applied as the indices of the cycles that start a frame
+    under a new configuration.
+    """
+    schedule = sorted(configurations, key=lambda item: item[0])
+    completed_energy = [0] * BRANCHES
+    idle = [0] * BRANCHES
+    hangover = [False] * BRANCHES
+    pd_bits = [False] * BRANCHES
+    ed_bits = [False] * BRANCHES
+    puncture_bits = [False] * BRANCHES
+    configuration = None
+    next_configuration = 0
+    fresh = False
+    position = 0
+    frame = 0
+    words = []
+    dropped = []
+    applied = []
+
+    for index, chains in enumerate(cycles):
+        if position == 0:
+            while next_configuration < len(schedule) and schedule[next_configuration][0] <= index:
+                configuration = schedule[next_configuration][1]
+                next_configuration += 1
+                fresh = True
+
+        # strobe and alignment over the enabled chains
+        if configuration is None:
+            if any(entry is None for entry in chains) or len({entry[0] for entry in chains}) != 1:
+                raise ValueError(f"cycle {index}: chains out of step before the first configuration")
+            aligned = True
+        else:
+            enabled = [c for c in range(len(chains)) if configuration.chain_mask >> c & 1]
+            if not enabled:
+                if chains[0] is None:
+                    continue
+                aligned = True
+                subchannel = chains[0][0]
+            else:
+                if all(chains[c] is None for c in enabled):
+                    continue
+                aligned = (all(chains[c] is not None for c in enabled)
+                           and len({chains[c][0] for c in enabled}) == 1)
+                if aligned:
+                    subchannel = chains[enabled[0]][0]
+
+        if fresh and position == 0:
+            applied.append(index)
+
+        # a dropped cycle counts towards its frame and changes no subchannel
+        if not aligned:
+            dropped.append(index)
+        elif configuration is not None:
+            corr_re = sum(chains[c][1] for c in enabled)
+            corr_im = sum(chains[c][2] for c in enabled)
+            power = sum(chains[c][3] for c in enabled)
+            energy = sum(chains[c][4] for c in enabled)
+            assert power < 1 << SUM_BITS and energy < 1 << SUM_BITS
+            assert -(1 << SUM_BITS - 1) <= min(corr_re, corr_im) and max(corr_re, corr_im) < 1 << SUM_BITS - 1
+            s = subchannel
+            detected = (power > configuration.power_floor
+                        and (corr_re * corr_re + corr_im * corr_im) * (1 << 18) >= configuration.pd_threshold * power * power)
+            ed = energy >= configuration.ed_threshold or completed_energy[s] >= configuration.ed_threshold
+            pd = detected or (hangover[s] and not fresh)
+            busy = pd or ed
+            hangover[s] = detected
+            idle[s] = 0 if busy else min(idle[s] + 1, IDLE_MAX)
+            if frame % ENERGY_FRAMES == ENERGY_FRAMES - 1:
+                completed_energy[s] = energy
+            pd_bits[s] = pd
+            ed_bits[s] = ed
+            puncture_bits[s] = busy or idle[s] < configuration.pifs_frames
+
+        # the sixteenth cycle ends the frame, dropped or not
+        position += 1
+        if position == BRANCHES:
+            if configuration is not None:
+                busy_bits = [pd_bits[s] or ed_bits[s] for s in range(BRANCHES)]
+                puncture = mask_of(puncture_bits) & ~(1 << configuration.primary)
+                word = cca_word(mask_of(pd_bits), mask_of(ed_bits), puncture,
+                                primary_busy(busy_bits, configuration.primary))
+                words.append((frame, word, index))
+            position = 0
+            fresh = False
+            frame += 1
+    return words, dropped, applied
 
 
 # WHOLE ENGINE

@@ -323,6 +323,127 @@ def test_primary_is_never_punctured():
     assert model.cca_word(0, 0, 0xFFFF & ~(1 << 6), 0) >> 32 + 6 & 1 == 0
 
 
+# DETECTOR PORTS
+def port_cycles(chains):
+    """Cycles at the detector's ports, one for each slot, with every chain in step."""
+    frames = chains[0]["power"].shape[0]
+    cycles = []
+    for m in range(frames):
+        for slot in range(16):
+            cycles.append([tuple(int(chain[name][m, slot]) for name in model.METRIC_FIELDS) for chain in chains])
+    return cycles
+
+
+def cycle_of(frame, subchannel):
+    return 16 * frame + model.SUBCHANNEL_OF_SLOT.index(subchannel)
+
+
+def drop(cycles, index, chain=1):
+    cycles[index] = list(cycles[index])
+    cycles[index][chain] = None
+
+
+def port_bits(words, name, subchannel=DIP_SUBCHANNEL):
+    return [model.word_fields(word)[name] >> subchannel & 1 for _, word, _ in words]
+
+
+def test_cycles_match_frames():
+    chains = dip_chains(40, [12, 20, 21])
+    chains[2] = flat_metrics(40, corr=-300, power=700, energy=90)
+    schedule = [(0, dip_configuration()), (12, dip_configuration(chain_mask=0b0101, pifs_frames=3)),
+                (20, dip_configuration(primary=3))]
+    words, dropped, applied = model.detector_cycles(port_cycles(chains), [(16 * m, config) for m, config in schedule])
+    assert dropped == [] and applied == [0, 16 * 12, 16 * 20]
+    assert [(m, word) for m, word, _ in words] == model.detector(chains, schedule)
+    assert [last for _, _, last in words] == [16 * m + 15 for m in range(40)]
+
+
+def test_dropped_cycle_keeps_its_subchannel():
+    chains = dip_chains(30, range(10, 30))
+    cycles = port_cycles(chains)
+    configurations = [(0, dip_configuration(pifs_frames=3))]
+    words, _, _ = model.detector_cycles(cycles, configurations)
+    assert port_bits(words, "pd")[8:12] == [1, 1, 1, 0]
+    assert port_bits(words, "puncture")[10:15] == [1, 1, 1, 0, 0]
+
+    # the idle counter and the bits stand still for a frame
+    drop(cycles, cycle_of(12, DIP_SUBCHANNEL))
+    words, dropped, _ = model.detector_cycles(cycles, configurations)
+    assert dropped == [cycle_of(12, DIP_SUBCHANNEL)]
+    assert port_bits(words, "puncture")[10:15] == [1, 1, 1, 1, 0]
+    assert [last for _, _, last in words] == [16 * m + 15 for m in range(30)]
+
+    # the hangover bit too: a frame dropped after a detection reads busy
+    cycles = port_cycles(chains)
+    drop(cycles, cycle_of(10, DIP_SUBCHANNEL))
+    words, _, _ = model.detector_cycles(cycles, configurations)
+    assert port_bits(words, "pd")[8:13] == [1, 1, 1, 1, 0]
+
+
+# Slot 15 of the first frame of a configuration is dropped, and the flag
+# must still clear, so the next frame takes its hangover.
+def test_first_frame_ends_on_a_dropped_sixteenth_cycle():
+    assert model.SUBCHANNEL_OF_SLOT[15] != DIP_SUBCHANNEL
+    chains = dip_chains(20, [11])
+    cycles = port_cycles(chains)
+    drop(cycles, 16 * 10 + 15)
+    words, dropped, applied = model.detector_cycles(cycles, [(0, dip_configuration()), (160, dip_configuration())])
+    assert dropped == [16 * 10 + 15] and applied == [0, 160]
+    assert port_bits(words, "pd")[9:13] == [1, 1, 1, 1]
+
+
+# A subchannel dropped in the first frame of a configuration keeps the
+# earlier configuration's hangover into the second frame.
+def test_dropped_in_first_frame_keeps_the_earlier_hangover():
+    chains = dip_chains(20, [10, 11])
+    configurations = [(0, dip_configuration()), (160, dip_configuration())]
+    words, _, _ = model.detector_cycles(port_cycles(chains), configurations)
+    assert port_bits(words, "pd")[9:13] == [1, 0, 0, 1]
+    cycles = port_cycles(chains)
+    drop(cycles, cycle_of(10, DIP_SUBCHANNEL))
+    words, _, _ = model.detector_cycles(cycles, configurations)
+    assert port_bits(words, "pd")[9:13] == [1, 1, 1, 1]
+
+
+# With no chain enabled chain 0 paces the frames, and a strobe of another
+# chain alone is no cycle of the detector.
+def test_no_chain_enabled():
+    chains = dip_chains(10, [])
+    cycles = port_cycles(chains)
+    for index in range(40, 160, 7):
+        cycles.insert(index, [None, (0, 1, 1, 1, 1), None, None])
+    words, dropped, _ = model.detector_cycles(cycles, [(0, dip_configuration(chain_mask=0, ed_threshold=0, pifs_frames=3))])
+    assert dropped == [] and len(words) == 10
+    assert all(model.word_fields(word)["pd"] == 0 and model.word_fields(word)["ed"] == 0xFFFF for _, word, _ in words)
+
+
+# A chain enabled in the mask but late by one cycle makes two dropped
+# cycles, and every later frame ends one metric early.
+def test_late_chain_shifts_the_frames():
+    chains = dip_chains(6, [])
+    cycles = port_cycles(chains)
+    index = 16 * 2 + 4
+    late = cycles[index][3]
+    cycles[index] = cycles[index][:3] + [None]
+    cycles.insert(index + 1, [None, None, None, late])
+    words, dropped, _ = model.detector_cycles(cycles, [(0, dip_configuration())])
+    assert dropped == [index, index + 1]
+    assert [last for _, _, last in words] == [15, 31, 47, 63, 79, 95]
+    assert model.word_fields(words[3][1])["pd"] == 1 << DIP_SUBCHANNEL
+
+
+# Completed energy is taken at the end of frame 79 from each subchannel's
+# own metric, so a dropped one keeps the interval before.
+def test_dropped_cycle_keeps_the_completed_energy():
+    chains = [flat_metrics(84)] * 4
+    chains[0] = flat_metrics(84, energy=300)
+    chains[0]["energy"][80:] = 0
+    cycles = port_cycles(chains)
+    drop(cycles, cycle_of(79, 5))
+    words, _, _ = model.detector_cycles(cycles, [(0, dip_configuration(ed_threshold=250))])
+    assert [model.word_fields(word)["ed"] for _, word, _ in words[78:84]] == [0xFFFF] * 2 + [0xFFFF & ~(1 << 5)] * 4
+
+
 def test_word_fields_round_trip():
     word = model.cca_word(0x1234, 0xABCD, 0x0F0F, 0b1010)
     assert word < 1 << 52
