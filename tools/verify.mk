@@ -117,3 +117,50 @@ reset-x-fault: $(RTL) tests/reset_x/drop_reset.py
 	grep -q "unknown u_detector.u_align.align_error" $(reset_fault)/run.log && \
 	grep -q "APB read of 01c" $(reset_fault)/run.log && \
 	echo "reset-x-fault: the check failed on the flop and on the STATUS read, as it must"
+
+# DETECTOR SIMULATION
+# The detector alone, driven at its own ports with the cases that
+# tests/gen_detector_cases.py writes from the model. The bench must close on
+# its pass line with a count, so that a run that ends early or checks
+# nothing fails too.
+detector_sim_dir := $(VERIFY_DIR)/detector_sim
+detector_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/detector.json"))["files"]))')
+detector_cases := $(sort $(wildcard tests/cases/detector_*))
+detector_checks := word count align latency watchdog
+
+detector_simulate = $(simulate) $(detector_rtl) $(detector_sim_dir)/cells.v tb/detector_tb.sv --top detector_tb $(1)
+
+.PHONY: detector-sim detector-sim-fault
+detector-sim: $(detector_rtl) tb/detector_tb.sv $(detector_cases) sim/cells/liberty_models.py
+	@start=$$SECONDS; \
+	rm -rf $(detector_sim_dir) && mkdir -p $(detector_sim_dir) && \
+	$(cell_models) --cell $(call rtl_cells,$(detector_rtl)) --verilog $(detector_sim_dir)/cells.v && \
+	{ $(detector_simulate) > $(detector_sim_dir)/simulation.log 2>&1; }; \
+	status=$$?; \
+	grep -E "^(detector sim|DETECTOR SIM)" $(detector_sim_dir)/simulation.log; \
+	echo "detector-sim: $$((SECONDS - start)) s, log $(detector_sim_dir)/simulation.log"; \
+	[ $$status -eq 0 ] && tail -n 1 $(detector_sim_dir)/simulation.log | grep -qE "^DETECTOR SIM PASS: [1-9][0-9]* checks$$"
+
+# Each run makes one class of expectation wrong in every case. It must fail,
+# close on the failure summary without a pass line, fail that check in every
+# case (the watchdog once), and fail no other check.
+detector-sim-fault: detector-sim
+	@cases=$$(grep -vc "^//" tests/cases/detector_cases.txt); \
+	failed=0; \
+	for check in $(detector_checks); do \
+	  log=$(detector_sim_dir)/fault_$$check.log; \
+	  if $(call detector_simulate,+perturb=$$check) > $$log 2>&1; then \
+	    echo "detector-sim-fault: $$check: the run passed"; failed=1; continue; \
+	  fi; \
+	  caught=$$(grep -E "^DETECTOR SIM FAIL case=[a-z_0-9]+ check=$$check " $$log | sed -E 's/ check=.*//' | sort -u | wc -l); \
+	  other=$$(grep -E "^DETECTOR SIM FAIL case=" $$log | grep -vc " check=$$check "); \
+	  expected=$$([ $$check = watchdog ] && echo 1 || echo $$cases); \
+	  if ! grep -q "^DETECTOR SIM FAIL: " $$log || grep -q "^DETECTOR SIM PASS" $$log; then \
+	    echo "detector-sim-fault: $$check: the run did not close on a failure"; failed=1; \
+	  elif [ $$caught -ne $$expected ] || [ $$other -ne 0 ]; then \
+	    echo "detector-sim-fault: $$check: failed in $$caught of $$expected cases, $$other other failures"; failed=1; \
+	  else \
+	    echo "detector-sim-fault: $$check: failed in $$caught of $$expected cases, as it must"; \
+	  fi; \
+	done; \
+	exit $$failed
