@@ -3,7 +3,7 @@
 # and the channelizer's flow with the checks on its results. Every step runs,
 # whatever failed before it, and ci fails if any step did.
 CI_LANE_1 := model function-channelizer
-CI_LANE_2 := function-detector early-cca_top
+CI_LANE_2 := detector-sim detector-sim-fault function-detector early-cca_top
 CI_LANE_3 := function-cca_top
 CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector function-eco
 CI_LANES := 1 2 3 4
@@ -55,6 +55,15 @@ CI_CHECKS_cca_top := $(CI_CHECKS),coverage
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j $(THREADS) --out build/ci/signoff/$* 2>&1 | tee build/ci/signoff_$*.out
 	checks/verdict.sh build/ci/signoff_$*.out
+
+# DETECTOR SIMULATION
+# The detector alone at its own ports, then with each class of expectation
+# made wrong in turn.
+ci-detector-sim:
+	$(MAKE) --no-print-directory detector-sim VERIFY_THREADS=$(THREADS)
+
+ci-detector-sim-fault:
+	$(MAKE) --no-print-directory detector-sim-fault VERIFY_THREADS=$(THREADS)
 
 # FUNCTIONAL ECO
 # The ECO's patches applied to a copy of the sources, the patched model's own
