@@ -205,8 +205,10 @@ before the RTL patch. E1 to E6 are its findings.
      - medium
      - The flag clears on the sixteenth strobe of the frame, which counts
        dropped and accepted metrics alike, and the specification says so.
-     - Equivalence of the routed netlist with the patched RTL. The top's
-       ports can't drop a detector cycle, so no simulation covers it.
+     - ``first_frame_end_dropped`` in the detector simulation, which drops
+       slot 15 of a configuration's first frame once by a missing strobe and
+       once by another subchannel. Equivalence of the routed netlist with the
+       patched RTL.
    * - E2
      - A subchannel dropped in the first frame of a new configuration keeps
        the earlier configuration's hangover, which then reports ``pd`` in
@@ -217,8 +219,10 @@ before the RTL patch. E1 to E6 are its findings.
      - The dropped-cycle rule wins, as the plan has it, with no logic. The
        interface specification states the case and that it needs an
        alignment error.
-     - The model's rule as written. No simulation reaches it from the
-       top's ports.
+     - The model's rule as written, and ``first_frame_hangover`` in the
+       detector simulation, which drops a detecting subchannel in the first
+       frame of a configuration with the same values and of one with another
+       threshold.
    * - E3
      - Every configuration transfer counts as new, so a write that changes
        nothing (PIFS_FRAMES rewritten, a PRIMARY change) drops a hangover
@@ -245,7 +249,9 @@ before the RTL patch. E1 to E6 are its findings.
      - ``primary_sweep`` in the ``apb_reset`` run: 64 PRIMARY writes that
        reach the core in every cycle around a frame's first metric, each
        after a frame with a detection. An applied copy that loads the
-       arriving data failed it, and only it.
+       arriving data failed it, and only it. ``configuration_timing`` in the
+       detector simulation, with transfers at the detector's ports in every
+       cycle from six before to one after a frame's first metric.
    * - E5
      - The interface specification had no rule for the new bits, so a model
        written from it would differ on every one-frame dip and every

@@ -76,9 +76,13 @@ Open and thin points:
 - Hold at FF is the repair margins (5 ps in the partitions, 10 ps at the
   top, derived in the specification). The ECO detector's +5.7 ps is on a
   new scan link between two new registers, and flat hold at FF is +6.6 ps.
-- The detector's rules for a dropped cycle (design review items E1 and E2)
-  are specified and held by equivalence, but no simulation reaches them,
-  because the top's ports can't drop a detector cycle.
+- The top's ports can't drop a detector cycle, so the rules for one
+  (design review items E1 and E2) are simulated on the detector alone
+  (`make detector-sim`), which came after the release 1.2 run
+  (`runs/detector-sim.rst`). Two things at the detector's ports are not
+  specified and not checked: a transfer or metric in the first cycle after
+  its reset, and the subchannel bits that frames before the first
+  configuration leave.
 - The flow's release stages read the kit's clock-gate Liberty as it is, so
   in `shift` their timing leaves registers behind clock gates untimed. The
   ECO's repair, sign-off and the hand-off read-back time them.
@@ -187,7 +191,7 @@ what release 1.1 left open, the router's hand-off SPEF among it.
 | `model/` | bit-exact reference model in Python and the coefficient generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the SRAM macros |
-| `tb/`, `tests/` | top-level testbench, its cases and their generator, own simulations |
+| `tb/`, `tests/` | top-level and detector testbenches, their cases and generators, own simulations |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout stages (OpenROAD Tcl) |
 | `checks/` | CI steps, the floorplan and scan check, the hand-off check |
@@ -205,8 +209,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the functional sign-off checks (lock, design,
-bench, mutants) at every level, the ECO's patches with the patched model's
+It runs the model tests, the detector's own simulation and its fault runs,
+the functional sign-off checks (lock, design, bench, mutants) at every level, the ECO's patches with the patched model's
 tests and the ECO detector's lock, design and bench, the channelizer's flow through placement
 with its checks, the floorplan and scan check, the equivalence proof of the
 placed channelizer and the early sign-off of every level, and ends with a
@@ -218,7 +222,9 @@ at a25f2ed on an earlier machine (`runs/mutants.rst`, `runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
-simulations), `make floorplan-check`, `make signoff` (every level from a
+simulations), `make detector-sim` and `make detector-sim-fault` (the
+detector alone at its ports, and the same run with each class of
+expectation made wrong, which must fail), `make floorplan-check`, `make signoff` (every level from a
 clean checkout to GDS, the whole sign-off runs, flat timing, the targets,
 the clock targets, the simulations, the SRAM marker check and the power
 split), `make handoff` (the top's GDS, the partitions' LEF and Liberty,
