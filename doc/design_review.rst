@@ -268,7 +268,7 @@ before the RTL patch. E1 to E6 are its findings.
      - low
      - Six registers a chain, every new register reset with the core, and
        the chain lengths in the specification.
-     - The scan shift simulation through every chain of the ECO'd netlists,
+     - The scan shift simulation through every chain of the routed netlists,
        the four-state reset simulation on the patched RTL, and
        ``hangover_reset`` in the ``fullscale`` run (a core reset in mid-packet,
        then no ``pd`` in word 0).

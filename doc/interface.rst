@@ -500,9 +500,11 @@ show in the word.
 Word m reflects metric frame m. Words are issued only after a configuration
 has arrived since the last core reset. A new configuration is applied by the
 detector at the next frame boundary, so one word never mixes settings. The
-detector takes the latest configuration in any cycle after the last metric of
-a frame and before the first metric of the next, so a configuration that
-arrives before the first metric after a reset applies from frame 0. If the
+detector takes the latest configuration that reaches its ports after the last
+metric of a frame and at least two cycles before the first metric of the
+next. One that arrives later applies from the frame after, and one that
+arrives at least two cycles before the first metric after a reset applies
+from frame 0. If the
 enabled chains' metric strobes or subchannels differ in a cycle, that cycle's
 metrics are dropped and ``align_error`` is set until the next core reset. A
 dropped cycle still counts towards its frame, and its subchannel keeps its
