@@ -87,7 +87,7 @@ build/cca_top/floorplan.odb: $(abstracts)
 build/%/global_place.odb: build/%/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/global_place.tcl))
 
-build/%/place.odb: build/%/global_place.odb flow/place.tcl $(SDC) $(level_views) $(make_files)
+build/%/place.odb: build/%/global_place.odb flow/place.tcl flow/spare_cells.tcl $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) $(call layout,flow/place.tcl))
 
 build/%/place_bist.rpt: build/%/place.odb flow/report_timing.tcl $(SDC) $(level_views) $(make_files)

@@ -35,6 +35,21 @@ set scan_clock_order {pclk clk}
 # only they reach are left open in func.
 set untimed_inputs {scan_in*}
 
+# SPARE CELLS
+# Six clusters, for about 1% of the top's own cells. The grid's points fall
+# inside the partitions and move to the nearest channel or band.
+set spare_spacing {124 116}
+set spare_cluster {
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+  clock_gate ICGx1_ASAP7_75t_L 1
+}
+
 # OUTLINE
 # Origins of partitions sit on a grid of 0.432 um in x and 2.16 um in y, which
 # holds their pins on the top's M4 and M5 tracks and their rows on the top's.

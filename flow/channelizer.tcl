@@ -63,6 +63,22 @@ proc floorplan_pins {width height} {
   source flow/pins.tcl
 }
 
+# SPARE CELLS
+# 24 clusters in three columns, the outer two moved off the macros, each
+# with a tie cell of either value besides these, for about 1% of the level's
+# cells.
+set spare_spacing {22 22}
+set spare_cluster {
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+  clock_gate ICGx1_ASAP7_75t_L 1
+}
+
 # CLOCK TREE
 # SRAM clock pins arrive this far ahead of the registers at the slow corner,
 # the SRAMs' own hold time, from a buffer of one of these sizes.

@@ -37,6 +37,21 @@ proc floorplan_pins {width height} {
   source flow/pins.tcl
 }
 
+# SPARE CELLS
+# Ten clusters in one row along the middle of the outline, each with a tie
+# cell of either value besides these, for about 1% of the level's cells.
+set spare_spacing {11.5 24}
+set spare_cluster {
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
+  clock_gate ICGx1_ASAP7_75t_L 1
+}
+
 # GLOBAL ROUTE
 set route_adjustment_low 0.25
 set route_adjustment_high 0.15

@@ -24,18 +24,28 @@ if {[info exists ::env(WIRE_CHECK)]} {
 puts "final $::env(LEVEL): [check_antennas] antenna violations"
 
 # FIGURES
+# Spare cells, their tie cells among them, are counted apart.
 set cells 0
 set area 0.0
+set spares 0
+set spare_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $cell_area}]
+    continue
+  }
   if {[$master isBlock] || [$master getType] ni {CORE}} {
     continue
   }
   incr cells
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {$area + $cell_area}]
 }
-puts [format "final %s: %d cells, cell area %.1f um2" $::env(LEVEL) $cells $area]
+puts [format "final %s: %d cells, cell area %.1f um2, and %d spare cells, %.1f um2" $::env(LEVEL) $cells $area \
+  $spares $spare_area]
 
 write_db $build/final.odb
 write_def $build/final.def

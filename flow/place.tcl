@@ -6,6 +6,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/spare_cells.tcl
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
@@ -20,9 +21,10 @@ write_verilog -remove_cells TAPCELL_ASAP7_75t_L $build/place.v
 report_placed_timing func
 
 # FIGURES
-# Utilization counts cells, taps and macros over the core, and the SLVT share
-# leaves out the taps.
+# Utilization counts cells, taps, spares and macros over the core, and the
+# cell count and SLVT share leave out the taps and spares.
 set cells 0
+set spares 0
 set buffers 0
 set slvt 0
 set used 0.0
@@ -30,6 +32,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -41,8 +47,8 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-puts [format "placed %s: %d cells, %d buffers, SLVT %.1f%%, utilization %.1f%%" $::env(LEVEL) $cells $buffers \
-  [expr {100.0 * $slvt / $cells}] [expr {100.0 * $used / [$core dx] / [$core dy]}]]
+puts [format "placed %s: %d cells, %d buffers, SLVT %.1f%%, utilization %.1f%%, %d spare cells" $::env(LEVEL) $cells \
+  $buffers [expr {100.0 * $slvt / $cells}] [expr {100.0 * $used / [$core dx] / [$core dy]}] $spares]
 
 # CHECKS
 # Each check adds to the list of failures, and any failure ends the stage
@@ -73,6 +79,20 @@ proc reached_only_from {endpoint patterns} {
   return 1
 }
 
+# A spare flop's clock is tied low, so it is listed as unclocked. Such a pin
+# passes only on a spare cell whose clock a tie cell drives.
+proc tied_spare_clock {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match spare_* [get_full_name $cell]]} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]
+}
+
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks
 set setup_log [utl::redirectStringEnd]
@@ -99,6 +119,8 @@ foreach line [split [string trimright $setup_log] \n] {
     } elseif {[info exists untimed_inputs] && [reached_only_from $object $untimed_inputs]} {
       incr open_items -1
     }
+  } elseif {[string match "unclocked register*" $listing] && $object ne "" && [tied_spare_clock $object]} {
+    incr open_items -1
   }
 }
 if {$open_items > 0} {
