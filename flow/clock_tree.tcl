@@ -142,8 +142,10 @@ if {[info exists sram_clock_lead]} {
     }
     return $latest
   }
+  # Spare flops have their clocks tied and no arrival, so only clocked
+  # registers count.
   set arrivals {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
+  foreach pin [all_registers -clock [all_clocks] -clock_pins -edge_triggered] {
     if {![get_property [get_property $pin instance] is_macro]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
