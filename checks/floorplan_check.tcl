@@ -336,9 +336,14 @@ dict for {k chain} [trace_scan_chains $block] {
   }
 }
 set scan_flops 0
+set spare_flops 0
 set off_chain {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[free_spare_flop $inst] && ![dict exists $on_chain [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} {
       lappend off_chain [$inst getName]
@@ -347,7 +352,7 @@ foreach inst [$block getInsts] {
 }
 judge [expr {[llength $broken] == 0}] "every scan input reaches its own scan output[expr {[llength $broken] ? ": [lrange $broken 0 4]" : ""}]"
 judge [expr {[llength $lengths] == $scan_chains}] "[llength $lengths] chains hold this level's flops, $scan_chains set in the flow"
-judge [expr {$scan_flops > 0 && [llength $off_chain] == 0}] "[llength $off_chain] of $scan_flops scan flops on no chain [lrange $off_chain 0 4]"
+judge [expr {$scan_flops > 0 && [llength $off_chain] == 0}] "[llength $off_chain] of $scan_flops scan flops on no chain, besides $spare_flops spare flops [lrange $off_chain 0 4]"
 if {[llength $lengths] > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]

@@ -104,3 +104,20 @@ proc trace_scan_chains {block} {
   }
   return $chains
 }
+
+# A spare flop whose clock a tie cell holds belongs to no chain.
+proc free_spare_flop {inst} {
+  if {![regexp {(^|/)spare_\d+_[^/]*$} [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}

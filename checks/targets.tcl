@@ -49,8 +49,8 @@ proc level_of {owner} {
 }
 
 # SLVT SHARE
-# Every logic cell of the netlists counts. Memories, and any taps, fill or
-# decap that a netlist holds, are left out.
+# Every logic cell of the netlists counts. Memories, spare cells, and any
+# taps, fill or decap that a netlist holds, are left out.
 set cells {}
 set slvt {}
 foreach cell [get_cells -hierarchical *] {
@@ -58,7 +58,7 @@ foreach cell [get_cells -hierarchical *] {
     continue
   }
   set reference [get_property $cell ref_name]
-  if {[regexp {^(TAPCELL|FILLER|DECAP|fake)} $reference]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP|fake)} $reference] || [regexp {(^|/)spare_\d+_[^/]*$} [get_full_name $cell]]} {
     continue
   }
   set level [level_of [owner_of [get_full_name $cell]]]
@@ -126,8 +126,13 @@ foreach level {channelizer detector cca_top} {
   judge $level [expr {[llength $faults] == 0}] "every scan chain reaches its own scan output through one level[expr {[llength $faults] ? ": [lrange $faults 0 2]" : ""}]"
 }
 set off_chain {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    if {[free_spare_flop $inst]} {
+      dict incr spare_flops [level_of [owner_of [$inst getName]]]
+      continue
+    }
     dict lappend off_chain [level_of [owner_of [$inst getName]]] [$inst getName]
   }
 }
@@ -136,7 +141,8 @@ foreach level {channelizer detector cca_top} {
   set missing [expr {[dict exists $off_chain $level] ? [dict get $off_chain $level] : {}}]
   judge $level [expr {[llength $counts] == [dict get $planned $level]}] \
     "[llength $counts] scan chains, [dict get $planned $level] set in the flow"
-  judge $level [expr {[llength $missing] == 0}] "[llength $missing] scan flops on no chain [lrange $missing 0 2]"
+  set spares [expr {[dict exists $spare_flops $level] ? [dict get $spare_flops $level] : 0}]
+  judge $level [expr {[llength $missing] == 0}] "[llength $missing] scan flops on no chain, besides $spares spare flops [lrange $missing 0 2]"
   if {[llength $counts] == 0} {
     continue
   }

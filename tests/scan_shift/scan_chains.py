@@ -7,6 +7,7 @@ import sys
 
 # NETLIST
 
+SPARE = re.compile(r"^spare_\d+_")
 TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|([\[\](){},;:.=#])")
 
 
@@ -213,6 +214,19 @@ class Level:
         self.connections[module.name] = connections
         self.drivers[module.name] = drivers
 
+    def free_spares(self, module_name, path=""):
+        """Spare flops whose clock a tie cell holds, by their full names."""
+        found = []
+        for kind, name, _ in self.modules[module_name].instances:
+            if kind in self.modules:
+                found.extend(self.free_spares(kind, f"{path}{name}/"))
+            elif self.cells.get(kind, {}).get("kind") == "flop" and SPARE.match(name):
+                clock = self.connections[module_name][name].get("CLK")
+                driver = self.drivers[module_name].get(clock)
+                if driver is not None and driver[0].startswith("TIE"):
+                    found.append(path + name)
+        return found
+
     def flops(self, module_name):
         if module_name not in self.flop_counts:
             count = 0
@@ -334,12 +348,18 @@ def main():
         if start != f"scan_in[{k}]":
             print(f"scan chains: chain {k} starts at {start}")
             failed = True
-    total = level.flops(top.name)
-    print(f"scan chains: {len(chains)} chains hold {len(every_flop)} flops of the {total} in the netlist")
+    # Spare flops with a tied clock lie on no chain, and every other flop on one.
+    spares = set(level.free_spares(top.name))
+    total = level.flops(top.name) - len(spares)
+    print(f"scan chains: {len(chains)} chains hold {len(every_flop)} flops of the {total} in the netlist, "
+          f"besides {len(spares)} spare flops")
     if len(set(every_flop)) != len(every_flop):
         print("scan chains: a flop lies on more than one chain")
         failed = True
-    if len(every_flop) != total:
+    if spares & set(every_flop):
+        print("scan chains: a spare flop with a tied clock lies on a chain")
+        failed = True
+    if len(set(every_flop) - spares) != total:
         print("scan chains: the chains miss flops of the netlist")
         failed = True
     if missing:
