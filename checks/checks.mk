@@ -98,3 +98,32 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	$(MAKE) --no-print-directory $(call early_input,$*)
 	signoff run signoff/$*.toml --early $(call early_input,$*) -j $(THREADS) --out build/ci/signoff/$*.early 2>&1 | tee build/ci/signoff_$*_early.out
 	checks/verdict.sh build/ci/signoff_$*_early.out
+
+# SPARE CELLS
+# Each routed level's spare cells by kind, and the farthest point of its core
+# from a free spare of each kind. The DEFs are read as they stand, and a
+# missing one fails.
+SPARE_LEVELS ?= $(LEVELS)
+spare_lefs = $(gds_lefs) $(if $(filter cca_top,$(SPARE_LEVELS)),$(partition_lefs))
+
+.PHONY: spares spares-fault
+spares:
+	python3 checks/spares.py --lef $(spare_lefs) --def $(foreach l,$(SPARE_LEVELS),$(l)=build/$(l)/final.def)
+
+# The detector's DEF without one cluster must fail on the reach of every
+# kind, and without its muxes on a missing kind.
+spare_fault := build/spares_fault
+
+spares-fault:
+	@rm -rf $(spare_fault) && mkdir -p $(spare_fault)
+	python3 checks/spare_fault.py build/detector/final.def $(spare_fault)/no_cluster.def 'spare_4_.*'
+	python3 checks/spare_fault.py build/detector/final.def $(spare_fault)/no_mux.def 'spare_[0-9]+_mux_[0-9]+'
+	@for fault in no_cluster no_mux; do \
+	  if python3 checks/spares.py --lef $(gds_lefs) --def detector=$(spare_fault)/$$fault.def > $(spare_fault)/$$fault.log; then \
+	    echo "spares-fault: the check passed the DEF $$fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(spare_fault)/$$fault.log | head -n 3; \
+	done
+	@grep -q "^FAIL detector: nand2: .* um at most$$" $(spare_fault)/no_cluster.log && \
+	grep -q "^FAIL detector: mux: no free spare$$" $(spare_fault)/no_mux.log && \
+	echo "spares-fault: the check failed without a cluster and without the muxes, as it must"
