@@ -11,7 +11,7 @@ import numpy
 # nearest free spare of each kind.
 KINDS = ["nand2", "nor2", "inv", "aoi22", "oai22", "mux", "flop", "clock_gate", "tiehi", "tielo"]
 TIES = {"tiehi", "tielo"}
-REACH_UM = {"channelizer": 26.0, "detector": 21.0, "cca_top": 150.0}
+REACH_UM = {"channelizer": 26.0, "detector": 22.0, "cca_top": 150.0}
 
 # The core is sampled on this grid, which includes its edges. The level's
 # logic cells are those of class CORE, without taps, fill or tie cells.

@@ -6,12 +6,12 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source flow/spare_cells.tcl
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
 detailed_placement
+source flow/spare_cells.tcl
 optimize_mirroring
 write_db $build/place.odb
 write_def $build/place.def

@@ -125,8 +125,7 @@ for {set j 0} {$j < $grid_rows} {incr j} {
 }
 
 # CLUSTERS
-# A cluster's cells start in a stack of short rows around its point, and
-# detailed placement legalizes them with the rest.
+# A cluster's cells start in a stack of short rows around its point.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spares 0
 set cluster 0
@@ -182,5 +181,21 @@ foreach site $sites {
   incr cluster
 }
 global_connect
+
+# LEGALIZE
+# The spares go to free sites near their points with every other cell
+# locked. Legalized among the logic, they shifted its cells, and the
+# channelizer's clock tree grew from six levels to seven and 24 ps longer.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 puts [format "spare cells: %d clusters of %d cells, %d in all, on a grid of %.1f x %.1f um" \
   $cluster [expr {$spares / max($cluster, 1)}] $spares [expr {$tile_x / $dbu}] [expr {$tile_y / $dbu}]]
