@@ -438,6 +438,12 @@ flops, and the clock gates' test enable is ``scan_en``. Resets are
 synchronous, so a reset needs no bypass in scan. The flops have only a QN
 output, so a chain with an odd number of flops inverts.
 
+After release 1.2 every level also holds spare cells for metal-only changes
+(specification, section "Spare cells"). Their flops lie on no chain, with
+clock and inputs tied low, so a tool that counts a level's flops against
+its chains must leave them out. The spares and their tie nets carry the
+only do-not-touch marks in the routed databases.
+
 .. list-table::
    :header-rows: 1
 

@@ -438,3 +438,13 @@ clocks and placement parasitics. Each run has a record beside this table.
      - as release-1.1
      - as release-1.1
      - 4adf087
+   * - spare-cells
+     - channelizer, detector, cca_top
+     - routed, flow's timing; detector sign-off of seven groups
+     - +37.3, +19.4 (sign-off +31.4), +166.0
+     - 0
+     - +10.1, +8.7 (sign-off +8.4), +10.8
+     - none reported
+     - 0 router markers
+     - 3,663.8, 1,729.4, 728.1 without the spares' 32.5, 13.6, 8.1
+     - 2d040ce

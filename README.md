@@ -30,6 +30,10 @@ subchannel is never punctured (interface specification, section
 its databases rebuild as before, and its three configurations still sign
 off as before; see "Release 1.2" below.
 
+Spare cells for metal-only changes (specification, section "Spare cells")
+came into the flow after release 1.2, whose layouts have none;
+`runs/spare-cells.rst` records their first build.
+
 The design is **not signed off**. The channelizer and the ECO'd detector
 end `SIGNOFF PASS` (29 checks each, the detector's with `frozen`, `equiv`
 and both ECO faults). The ECO'd top ends `SIGNOFF OPEN`: 28 checks pass,
@@ -63,6 +67,7 @@ and two items are open on tool rows in `signoff/pending`:
 | metric path in one cycle | 340 paths register to register, worst slack +507.9 ps | release-1.2 |
 | port registers of a clock within 30 ps | `clk` 16.1 ps, `pclk` 4.8 ps (flat, SS) | release-1.2 |
 | scan chains of at most 1,000 flops, within 10% | channelizer 8 x 459-488, detector 4 x 539-579, top 3 x 286-300; all 39 chains shift end to end on the routed netlists | release-1.2 |
+| spare cells, about 1% of each level's cells, every core point within reach of each kind | channelizer 240 (1.02%), detector 100 (0.97%), top 60 (1.12%), counted apart from the design's cells; reach 24.4, 20.5 and 138.4 um against 26, 22 and 150 um | spare-cells |
 | every flop known after reset | 18,387 of 18,387 flop bits known, no control output unknown | release-1.2 |
 | static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.36%, detector 0.11%, top 1.47% with the partitions loaded at their own runs' power | release-1.2 |
 | coverage 90% of lines and branches | 98.6% of lines, 96.4% of branches (top bench over all modules, patched RTL) | release-1.2 |
@@ -226,8 +231,10 @@ netlists, parasitics, constraints, the resolved constraints and documents
 in `build/handoff`, checked and listed in its `manifest.txt`; see
 `runs/handoff.rst`), `make clock-report` and `make clock-targets` (each
 routed level's clock tree, insertion delay and skew), `make power-split`
-(each level's sign-off power by kind of cell, after `make signoff`) and
-`make hold-buffers` (the hold buffers by the class of path that they fix).
+(each level's sign-off power by kind of cell, after `make signoff`),
+`make hold-buffers` (the hold buffers by the class of path that they fix)
+and `make spares` (each routed level's spare cells by kind and their reach,
+`SPARE_LEVELS` to choose the levels; `make spares-fault` shows it failing).
 The ECO has `make eco-copy` (the patched sources and cases in `build/eco`),
 `make eco-layout` (the ECO'd detector, its views and GDS, and the top's GDS),
 `make eco-own-checks`, `make eco-top-frozen` and `make eco-signoff`, which
