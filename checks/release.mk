@@ -21,6 +21,7 @@ own-checks: route-cca_top
 	$(MAKE) reset-x
 	$(MAKE) flat-timing targets TOP_STAGE=final
 	$(MAKE) clock-targets
+	$(MAKE) spares
 
 # CLOCK TARGETS
 # The insertion delay, skew, SRAM lead and test clock balance of the

@@ -225,8 +225,8 @@ Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
 simulations), `make floorplan-check`, `make signoff` (every level from a
 clean checkout to GDS, the whole sign-off runs, flat timing, the targets,
-the clock targets, the simulations, the SRAM marker check and the power
-split), `make handoff` (the top's GDS, the partitions' LEF and Liberty,
+the clock targets, the spare cells, the simulations, the SRAM marker check
+and the power split), `make handoff` (the top's GDS, the partitions' LEF and Liberty,
 netlists, parasitics, constraints, the resolved constraints and documents
 in `build/handoff`, checked and listed in its `manifest.txt`; see
 `runs/handoff.rst`), `make clock-report` and `make clock-targets` (each
