@@ -36,8 +36,9 @@ set scan_clock_order {pclk clk}
 set untimed_inputs {scan_in*}
 
 # SPARE CELLS
-# Six clusters, for about 1% of the top's own cells. The grid's points fall
-# inside the partitions and move to the nearest channel or band.
+# Six clusters, each with a tie cell of either value besides these, for
+# about 1% of the top's own cells. Four of the points fall inside partitions
+# and move to the nearest channel.
 set spare_spacing {124 116}
 set spare_cluster {
   nand2 NAND2x1_ASAP7_75t_L 1

@@ -64,9 +64,9 @@ proc floorplan_pins {width height} {
 }
 
 # SPARE CELLS
-# 24 clusters in three columns, the outer two moved off the macros, each
-# with a tie cell of either value besides these, for about 1% of the level's
-# cells.
+# 24 clusters in three columns, each with a tie cell of either value besides
+# these, for about 1% of the level's cells. Points on the macros move off
+# them.
 set spare_spacing {22 22}
 set spare_cluster {
   nand2 NAND2x1_ASAP7_75t_L 1
