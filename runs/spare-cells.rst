@@ -142,13 +142,21 @@ Checks
 - ``make floorplan-check``: passes. With ``PLACED_LEVELS`` set to all
   three levels the detector fails on its placed utilization, 60.8% against
   58% within 2 points, and it failed at 60.3% without the spares as well.
-- ``signoff run signoff/detector.toml --only
-  structure,equiv,rtl,constrained,placement,slack,electrical``: 7 of 7
-  groups pass. Sign-off has no objection to the open outputs, the tied
-  clocks or the do-not-touch marks.
+- Sign-off of the detector, in two runs: structure, equiv, rtl,
+  constrained, placement, slack and electrical, then size, grid, lvs,
+  parasitics, corners, crossings, routing, exceptions, clocks, sdc,
+  gatesim, drc, power and ir. All 21 groups pass, and antenna and macros
+  have nothing to judge. Sign-off has no objection to the open outputs,
+  the tied clocks or the do-not-touch marks.
+- The early sign-off of the channelizer on its placed DEF, as CI runs it:
+  5 of 5 groups pass.
 
-Not run: the rest of sign-off on the channelizer and the top, ``make
-power-split`` (the spares' leakage would count as registers and other
-logic), and ``make ci`` as a whole, of which only the layout lane's steps
-ran. The ECO's make targets no longer apply at e2b7891, whose RTL already
-holds the ECO, and were not run.
+Not run: the detector's functional groups (lock, design, bench, coverage,
+mutants, faults), which the spares don't reach, and its goals, rebuilt,
+levels and record. The placement group measured a die of 2,711.1 um²
+against the goal of 2,701 um², with or without the spares, because the
+outline follows from the synthesized RTL. Sign-off of the channelizer and
+the top, ``make power-split`` (the spares' leakage would count as
+registers and other logic), and ``make ci`` as a whole, of which only the
+layout lane's steps ran. The ECO's make targets no longer apply at e2b7891,
+whose RTL already holds the ECO, and were not run.
