@@ -30,6 +30,9 @@ set scan_chains 3
 # arrive within one step of the core registers.
 set test_clock_cell BUFx4_ASAP7_75t_L
 set test_clock_step 20
+# A partition clock pin gets a BUFx2 delay buffer, about 24 ps at SS, only
+# while it is early by more than half of that.
+set pin_delay_step 24
 
 # On the routed top, a leaf of clk whose registers arrive earlier than this
 # before the mean of the top's clk registers gets delay buffers of this
@@ -140,7 +143,11 @@ proc floorplan_pins {width height} {
   set x1 [expr {([$box xMin] + 0.8 * [$box getDX]) / $dbu}]
   set_io_pin_constraint -pin_names [port_names cca_*] -region top:$x0-$x1
   set x0 [expr {[$box xMax] / $dbu + 5}]
-  set_io_pin_constraint -pin_names [port_names apb_* pclk presetn clk rst_n scan_* bist_mode] -region top:$x0-[expr {$width - 5}]
+  # The clock port takes the group's west end, nearest the die's centre, so
+  # that the tree's root lies central to the partitions' clock pins.
+  set_io_pin_constraint -pin_names clk -region top:$x0-[expr {$x0 + 2}]
+  set_io_pin_constraint -pin_names [port_names apb_* pclk presetn rst_n scan_* bist_mode] \
+    -region top:[expr {$x0 + 2}]-[expr {$width - 5}]
   place_pins -hor_layers M4 -ver_layers M5
   source flow/pins.tcl
 }

@@ -30,7 +30,7 @@ detailed_placement
 # The builder takes a partition's insertion delay as its longest clock path,
 # which is longer than the path to its port registers. Each pin that it left
 # early gets buffers ahead of it until the port registers behind it meet the
-# top's own port registers.
+# top's own port registers within half a buffer's delay.
 set ::clock_tree_built 1
 read_modes
 set_scene func_slow
@@ -82,7 +82,7 @@ dict for {pattern latency} $pin_latency {
     set iterm [$block findITerm $name]
     for {set round 0} {$round < 8} {incr round} {
       set early [expr {$target + $latency - [get_property $pin arrival_max_rise]}]
-      if {$early < 8} {
+      if {$early < $pin_delay_step / 2} {
         break
       }
       lassign [[$iterm getInst] getLocation] x y
