@@ -273,6 +273,108 @@ before the RTL patch. E1 to E6 are its findings.
        ``hangover_reset`` in the ``fullscale`` run (a core reset in mid-packet,
        then no ``pd`` in word 0).
 
+Release 1.3
+-----------
+
+Release 1.3 takes the functional ECO into the RTL and lays out every level
+again, with spare cells, hold repair on routed estimates only, and the
+flow's copy of the clock gates' Liberty. Those parts of the specification
+were reviewed in the same way, from the requirements and the specification
+alone. S1 to S8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The reach limits were set with every spare free. A metal-only change
+       that uses one cluster's spare of a kind puts the nearest one a tile
+       further (detector 32.9 um against 22, channelizer up to 37.2 against
+       26, top about 216 against 150), so ``make spares`` would fail on the
+       first use.
+     - high
+     - The limits hold for the released database, every spare free. The
+       specification gives the one-cluster-used figures, which a change's
+       own configuration takes as its targets.
+     - ``make spares`` on the release run's DEFs, and ``make spares-fault``
+       (one cluster removed from the detector fails at 23.7 um).
+   * - S2
+     - The requirements keep a frozen design's RTL and scripts as they are
+       where a change is asked for as an ECO, and release 1.3 merges the ECO
+       into the RTL and lays out every level again. The detector's outline
+       also followed the merged netlist.
+     - high
+     - Not adopted for the RTL: release 1.3 is a new implementation from RTL
+       that holds the change, as requested, and release 1.2's ECO still
+       rebuilds from its own commit. Adopted for the outline: the detector
+       keeps its freeze outline (113.67 x 23.76 um), which the die-area
+       limit holds.
+     - The release table in the README; ``make targets`` (utilization at
+       the floorplan) and sign-off's ``goals`` (die area) in the release
+       run.
+   * - S3
+     - A spare clock gate hung on a leaf net adds its CLK to GCLK delay,
+       29 to 46 ps at SS, to the registers behind it, past the 30 ps skew
+       limit, and takes 13 to 22 ps of hold at FF from every path into
+       them.
+     - medium
+     - The gate takes its clock from the input of the nearest leaf buffer,
+       and the change's sign-off shows skew and hold. A recirculating mux
+       ahead of D is given as the alternative.
+     - No change uses a spare in release 1.3; the next change's own
+       sign-off.
+   * - S4
+     - The procedure cleared only the tie net's mark, and the database also
+       refuses to rewire a pin of a marked instance, so every spare use
+       failed as written.
+     - medium
+     - A change clears the mark on each spare it uses and each tie net it
+       touches, and a used spare keeps no mark.
+     - Text only. The refusal on a marked tie net (ODB-0372) was seen
+       when the spares were taken out of a scratch copy of the top.
+   * - S5
+     - The plan did not say which corners the Liberty copy covers nor that
+       it is not committed. With only an SS copy, fast-corner repair in
+       ``shift`` would still miss the gated registers, and a committed copy
+       would be a committed kit file.
+     - medium
+     - The copies are written into the build folder from the installed kit
+       for LVT and SLVT at SS, TT and FF, only the ``when`` line removed,
+       never committed.
+     - The routed timing report's count of unconstrained endpoints in each
+       mode, 0 at every level in the release run.
+   * - S6
+     - "Unties only the inputs that it uses" is false for the AND-OR cells
+       tied low: an AOI21 from the AOI22 with B2 low reduces to a NAND2,
+       and a NOR2 from the OAI22 is stuck at 1.
+     - low
+     - The specification lists which input moves to the tie-high for each.
+     - Text only.
+   * - S7
+     - A grid point is tested against the macros grown by 2.16 um, but a
+       cluster is about 4 um wide, so three clusters in each channelizer
+       reach within 0.53 um of the delay line's and the lag memory's pin
+       edges, inside the zone kept for pin hold buffers.
+     - low
+     - Not adopted: the routed channelizer needed 4 hold buffers at SRAM
+       pins, and its SRAM inputs keep their setup slack, so the zone is
+       not short of room.
+     - ``make hold-buffers`` (class ``sram``) and the SRAM pin slack target
+       in the release run.
+   * - S8
+     - The top's spare figures can't be rebuilt from the specification's own
+       floorplan numbers: its construction gives a die 355.4 um wide where
+       the die is 371.09 um, and other channel widths.
+     - low
+     - Not changed in release 1.3. The integration notes give the placed
+       origins, from which ``make spares`` measures.
+     - Open.
+
 Not adopted
 -----------
 
