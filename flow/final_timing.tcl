@@ -25,24 +25,41 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
 # UNCONSTRAINED ENDPOINTS
-# Each mode's count, to set beside sign-off's constrained check. The timer
-# warns once with the count; any other line stops the stage.
+# Each mode's count, to set beside sign-off's constrained check. The router's
+# timer also lists input ports that drive nothing (the unread APB data bits
+# at the top), which are no endpoint of any path and which OpenSTA does not
+# list, so those are counted apart. Any line not understood stops the stage.
 set counts {}
 foreach mode $modes {
   set_mode $mode
   utl::redirectStringBegin
-  check_setup -unconstrained_endpoints
+  check_setup -verbose -unconstrained_endpoints
   set setup_log [utl::redirectStringEnd]
-  set count 0
+  set listed 0
+  set names {}
   foreach line [split [string trim $setup_log] \n] {
-    if {$line eq "" || [string match {*STA-1556*} $line]} {
+    if {$line eq "" || [string match {*STA-1556*} $line] || [string match {*EST-0332*} $line]} {
       continue
     }
-    if {![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> listed]} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
       error "routed timing: unparsed line from check_setup in $mode: $line"
     }
+    lappend names $name
   }
-  lappend counts "$mode $count"
+  if {[llength $names] != $listed} {
+    error "routed timing: check_setup counted $listed unconstrained endpoints in $mode and listed [llength $names]"
+  }
+  set unread 0
+  foreach name $names {
+    set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$port ne "" && [get_property $port direction] eq "input" && [llength [get_fanout -from $port -flat]] <= 1} {
+      incr unread
+    }
+  }
+  lappend counts "$mode [expr {$listed - $unread}] (and $unread unread input ports)"
 }
 set_mode func
 set report [open $::env(REPORT) a]
