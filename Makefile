@@ -16,6 +16,12 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard $(SDC_DIR)/*.sdc))
 export PLATFORM_DIR THREADS
 
+# Layout's copy of the kit, made under PLATFORM below; the hand-off's
+# read-back takes its sequential Liberty too.
+flow_platform := build/platform
+flow_sequential := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+flow_sequential_files := $(addprefix $(flow_platform)/lib/NLDM/,$(flow_sequential))
+
 # Equivalence and the CI run use the levels above.
 include tools/equivalence.mk
 include checks/checks.mk
@@ -55,9 +61,6 @@ endef
 # every stage times and repairs those registers in shift. The rest of the kit
 # is linked as it stands. The stamp holds the copies' hashes, so that the
 # stages run again only when their content changes.
-flow_platform := build/platform
-flow_sequential := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
-flow_sequential_files := $(addprefix $(flow_platform)/lib/NLDM/,$(flow_sequential))
 
 $(flow_platform)/platform.done: $(flow_sequential_files)
 	for entry in $(PLATFORM_DIR)/*; do \

@@ -122,8 +122,8 @@ handoff-read-back: $(foreach name,$(resolved_names),$(read_back_dir)/$(name).log
 # CLOCK GATES
 # Both sessions read the flow's copies of the kit's sequential Liberty,
 # without the clock gates' falling-arc condition, as sign-off times them.
-gate_liberty := $(flow_platform)/lib/NLDM
-gate_liberty_files := $(flow_sequential_files)
+gate_liberty = $(flow_platform)/lib/NLDM
+gate_liberty_files = $(flow_sequential_files)
 
 # A name splits into level, mode and corner from the end, since the top's
 # name holds an underscore.
