@@ -614,6 +614,30 @@ def core_reset():
     return t
 
 
+# A subchannel dropped in the first frame after a core reset keeps the state
+# that the reset gave it. Every subchannel is loud, so energy-detect busy, in
+# the frames before a reset of one cycle, which the last result still reads
+# as busy, and W is loud in frame 0 after it, where its metric is dropped, so
+# word 0 after the reset reads it not busy and frame 1 busy again.
+def reset_kept():
+    w = 6
+    t = Timeline("reset_kept", seed=11)
+    base = configuration(ed_threshold=40000, pifs_frames=2, primary=1)
+    t.configure(base)
+    t.wait(3)
+    t.frames(3, kinds={m: {s: "loud" for s in range(SLOTS)} for m in range(3)})
+    t.wait(20)
+    t.reset(1)
+    t.configure(base)
+    t.wait(APPLY_LEAD + 1)
+    starts = t.frames(3, kinds={m: {w: "loud"} for m in range(3)})
+    t.drop(starts[0] + SPACING * slot_of(w), chain=1)
+    t.write()
+    assert [bit(t, m, "ed", w) for m in range(3)] == [1, 1, 1]
+    assert [bit(t, m, "ed", w, segment=1) for m in range(3)] == [0, 1, 1]
+    return t
+
+
 # Values at the edges of every comparison: |C|^2 2^18 equal to the threshold
 # product and one LSB of C below it, P at the floor and one above, E at the
 # energy threshold and one below, and fields at the largest values that
@@ -676,7 +700,7 @@ def main():
     parser.parse_args()
     CASES.mkdir(exist_ok=True)
     cases = [aligned(), dropped_cycles(), first_frame_end_dropped(), first_frame_hangover(), completed_energy(),
-             chain_masks(), late_chain(), configuration_timing(), core_reset(), value_edges()]
+             chain_masks(), late_chain(), configuration_timing(), core_reset(), reset_kept(), value_edges()]
     (CASES / "detector_cases.txt").write_text(NOTE + "".join(f"{case.name}\n" for case in cases))
 
 
