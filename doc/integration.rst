@@ -9,17 +9,11 @@ registers, which the interface specification gives in its sections
 listed in ``runs/handoff.rst``.
 
 Every figure names the run and commit that made it, as in ``runs/``. Unless
-another is named, the figures come from the release run of 1.1, one
-``make signoff`` from a fresh clone of 8b6c318 (``runs/release-1.1.rst``).
-Release 1.2 changes only the detector inside the block, by a functional ECO
-that keeps its pins and the top's own layout (``runs/release-1.2.rst``), and
-every top-level figure here holds for it unchanged: the top's sign-off
-slack, pins, clock arrivals and power were read again in the release 1.2 run
-and equal release 1.1's within 0.02 mW. The block is not signed off: the
-ECO top's whole run ends ``SIGNOFF OPEN`` on one tool item of its DRC over
-the kit's SRAMs, which have no layout, and one of its frozen check, which
-refuses a top layout equal to release 1.1's. The hand-off's parasitics are
-now sign-off's, one file a level and corner.
+another is named, the figures come from the release run of 1.3, one ``make
+signoff`` from a fresh clone of a39d270 (``runs/release-1.3.rst``). The
+block is not signed off: the top's whole run ends ``SIGNOFF OPEN`` on one
+tool item of its DRC over the kit's SRAMs, which have no layout. The
+hand-off's parasitics are sign-off's, one file a level and corner.
 
 Outline and pins
 ----------------
@@ -48,7 +42,7 @@ Every signal pin is a 0.024 x 0.084 um M5 shape on the north or south edge.
 The east and west edges have no pins. Within each group below, the bit order
 along the edge is the one the pin placer chose, so the positions of single
 bits must be taken from the pin shapes and labels of the GDS. The ranges are
-those of the routed top of the release 1.1 run.
+those of the routed top of the release 1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +53,11 @@ those of the routed top of the release 1.1 run.
      - placement
    * - ``rx0_*``
      - south
-     - 30.35 to 59.72
+     - 29.58 to 59.72
      - under ``u_channelizer0``
    * - ``rx1_*``
      - south
-     - 105.32 to 135.76
+     - 105.23 to 135.76
      - under ``u_channelizer1``
    * - ``rx2_*``
      - south
@@ -75,14 +69,14 @@ those of the routed top of the release 1.1 run.
      - under ``u_channelizer3``
    * - ``cca_word``, ``cca_valid``
      - north
-     - 186.25 to 193.31
+     - 126.44 to 136.62
      - over the detector
    * - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``,
        ``bist_mode``, ``scan_in``, ``scan_out``
      - north
-     - 219.08 to 366.59
-     - east of the detector, mixed. ``clk`` is at 235.26 and ``pclk`` at
-       226.96.
+     - 219.08 to 366.30
+     - east of the detector, mixed. ``clk`` is at 219.08, the group's west
+       end, nearest the die's centre, and ``pclk`` at 228.92.
    * - ``VDD``, ``VSS``
      - whole die
      - M9 straps, see Power
@@ -173,23 +167,23 @@ includes the partitions' current.
      - limit
      - run, commit
    * - ``channelizer``
-     - 41.86 each
-     - 0.34% (2.37 mV)
+     - 41.78 each
+     - 0.34% (2.36 mV)
      - 0.36% (2.54 mV)
      - 0.5%
-     - release-1.1, 8b6c318
+     - release-1.3, a39d270
    * - ``detector``
-     - 2.26
-     - 0.11% (0.77 mV)
-     - 0.11% (0.74 mV)
+     - 2.24
+     - 0.16% (1.09 mV)
+     - 0.15% (1.08 mV)
      - 0.5%
-     - release-1.1, 8b6c318
+     - release-1.3, a39d270
    * - ``cca_top``
-     - 171.6 in all, partitions included
-     - 0.91% (6.38 mV)
-     - 1.47% (10.3 mV)
+     - 171.2 in all, partitions included
+     - 0.91% (6.37 mV)
+     - 1.46% (10.2 mV)
      - 2.0%
-     - release-1.1, 8b6c318
+     - release-1.3, a39d270
 
 The worst sum is 1.83% on VSS (top and channelizer), against 2.5%. The
 worst points of both rails lie inside the west channelizers, between the
@@ -229,18 +223,19 @@ parasitics:
      - mean at SS, TT, FF (ps)
      - largest distance from the mean at SS (ps)
    * - ``clk``
-     - 137 (141 in ``shift``)
-     - 383.4, 287.7, 232.3
-     - 9.9 in ``func`` and ``bist``, 10.9 in ``shift``
+     - 137
+     - 391.6, 293.5, 236.5
+     - 5.3 in every mode
    * - ``pclk``
      - 114
-     - 397.5, 298.7, 240.2
-     - 2.8
+     - 403.1, 303.9, 245.3
+     - 16.8
 
 In ``shift`` one tester clock drives ``clk`` and ``pclk`` in phase. Delay
 buffers ahead of the block's ``pclk`` tree bring its registers to the
-``clk`` registers' mean arrival, within one 20 ps step (14.1 ps apart at
-SS), so the chip must drive both pins from the same tester clock with
+``clk`` registers' mean arrival, within one 20 ps step (11.2 ps apart at
+SS by the clock report), so the chip must drive both pins from the same
+tester clock with
 the same insertion in ``shift``. In ``func`` and ``bist`` the clocks are
 asynchronous and each budget counts from its own clock's registers.
 Release 1.0 had ``pclk`` 185.7 ps ahead of ``clk`` at SS.
@@ -250,36 +245,36 @@ view gives that tree as the pin's clock tree path. The top's tree is
 balanced so that the partitions' port registers arrive with the top's own.
 Placement takes each partition's clock pin early by the latency of its port
 registers behind the pin, as read from flat timing at the slow corner
-(``flow/cca_top.tcl``). After the tree, buffers are added ahead of each pin
-that the tree left early.
+(``flow/cca_top.tcl``). After the tree, a delay buffer is added ahead of a
+pin that the tree left early by more than half of one.
 
 .. list-table::
    :header-rows: 1
 
    * - partition
-     - clock tree path in the SS view (ps), min to max
+     - clock tree path in the SS view at the smallest input slew, min and
+       max (ps)
      - port registers behind the pin, planned (ps)
-     - pin arrival after the top's tree (ps)
-     - port registers (ps)
+     - pin arrival after the top's tree, estimated / extracted (ps)
+     - partition registers through the top, extracted (ps)
    * - ``channelizer``
-     - 193 to 289
+     - 131.9, 238.4
      - 247
-     - 212.4 to 221.5
-     - 459.4 to 468.5
+     - 208.2 to 212.2 / 181.0 to 184.5
+     - 427.3 to 430.8
    * - ``detector``
-     - 132 to 174
+     - 137.3, 166.9
      - 182
-     - 301.1
-     - 483.1
+     - 272.7 / 242.8
+     - 423.2
 
-The view figures are those at zero input slew, from the partitions' SS
-views (3ff3f00), and the arrivals are the tree stage's estimates on
-placement parasitics (59a16cf), both from release 1.0. Flat timing with
-extracted parasitics of all three levels then decides. In the release 1.1
-run it reads the top's port registers of each clock within 16.1 ps
-(``clk``) and 4.8 ps (``pclk``) at SS, against 30 ps. Inside the
-partitions, sign-off reads the port registers at 227.3 ps mean, at most
-10.2 ps from it (channelizer), and at 172.3 ps, at most 10.6 ps from it
+The estimates are the tree stage's on placement parasitics, and the
+extracted figures come from ``make clock-report`` on the routed top, both
+from the release 1.3 run. Flat timing with extracted parasitics of all
+three levels then decides: it reads the top's port registers of each clock
+within 7.2 ps (``clk``) and 20.6 ps (``pclk``) at SS, against 30 ps. Inside
+the partitions, sign-off reads the port registers at 227.2 ps mean, at most
+10.8 ps from it (channelizer), and at 165.6 ps, at most 10.9 ps from it
 (detector), at SS. The specification's section "Insertion delay and skew"
 gives the targets for the trees, and ``make clock-targets`` checks them.
 
@@ -349,7 +344,7 @@ the test pins and on each scan port in the clock of the register it meets.
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 3 fF load. The partitions' Liberty views are written from the same
 constraints without the driver, which would otherwise be counted into every
-arc. Flat timing of the metric path reads +506.8 ps over 340 paths at SS.
+arc. Flat timing of the metric path reads +498.2 ps over 340 paths at SS.
 
 Without the sign-off command, load
 ``constraints_resolved/LEVEL_MODE_CORNER.sdc`` from the hand-off instead,
@@ -438,11 +433,9 @@ flops, and the clock gates' test enable is ``scan_en``. Resets are
 synchronous, so a reset needs no bypass in scan. The flops have only a QN
 output, so a chain with an odd number of flops inverts.
 
-After release 1.2 every level also holds spare cells for metal-only changes
-(specification, section "Spare cells"). Their flops lie on no chain, with
-clock and inputs tied low, so a tool that counts a level's flops against
-its chains must leave them out. The spares and their tie nets carry the
-only do-not-touch marks in the routed databases.
+Every level also holds spare flops for metal-only changes (see "Spare
+cells" below). They lie on no chain, with clock and inputs tied low, so a
+tool that counts a level's flops against its chains must leave them out.
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +451,11 @@ only do-not-touch marks in the routed databases.
    * - 35:32
      - ``u_detector``
      - 4
-     - 533 to 573
+     - 538 to 566
    * - 38:36
      - ``cca_top`` own
      - 3
-     - 286 to 300
+     - 289 to 294
 
 Within each level, chain k of the level uses bit k of the level's range.
 The top's chain on bit 36 holds its ``pclk`` flops first and then ``clk``
@@ -477,6 +470,30 @@ chain the flops follow the clock tree's leaves, so that neighbours share a
 leaf where they can. The scan ports are timed in
 ``shift`` with 0.60 of the 10 ns period on each side, and are left untimed
 in ``func`` and ``bist``, where ``scan_en`` is 0.
+
+Spare cells
+-----------
+
+Every level holds clusters of ten spare cells on a grid over its core, for
+changes on the metal layers alone (specification, section "Spare cells"):
+240 in each channelizer (24 clusters), 100 in the detector (10) and 60 at
+the top (6), 1,120 in the block. Each cluster holds a NAND2, a NOR2, an
+INV, an AOI22, an OAI22, an AO22 that serves as the mux, an SDFH scan
+flop, an ICG clock gate and a tie cell of each value, named
+``spare_<cluster>_<kind>_<n>`` (``make spares`` lists them by kind and
+level). Every input is tied to its cluster's tie cells and every output is
+open. The spares and their tie nets carry the only do-not-touch marks in
+the routed databases, and the block's cell counts and power give them
+apart from the function's cells.
+
+A change that uses one clears the mark on each spare that it takes and on
+each tie net that it touches, unties only the inputs that it uses, hangs a
+flop's clock on the nearest leaf net of its clock (a clock gate on the
+input of the nearest leaf buffer), stitches a used flop into a chain
+between two neighbours on the same leaf, and is signed off in a
+configuration of its own. Every core point of a partition lies within
+24.4 um (channelizer) and 19.5 um (detector) of a free spare of each kind,
+and every point of the top within 138.4 um.
 
 BIST sequence
 -------------
@@ -512,8 +529,8 @@ views, so it is an estimate:
 
 - all timing through an SRAM pin, at every corner, because the same typical
   view stands in for SS and FF with a derate of 10%: the SRAM pin slack
-  (+274.0 ps at the inputs and +525.5 ps at the outputs, flat), the
-  channelizer's setup WNS (+39.6 ps in the flow, +47.3 ps at sign-off), and
+  (+378.2 ps at the inputs and +631.7 ps at the outputs, flat), the
+  channelizer's setup WNS (+40.4 ps in the flow, +46.8 ps at sign-off), and
   the closure of ``bist`` at 1.0625 GHz
 - the power and IR drop of the channelizers and of the top, which load each
   SRAM with its typical Liberty power and the specification's full-rate

@@ -72,6 +72,11 @@ Cases
      - alignment error cleared by reset, hangover and bits cleared (a
        dropped subchannel in the first frame after), words only after a
        transfer since the reset
+   * - ``reset_kept``
+     - every subchannel loud before a core reset of one cycle, then a
+       subchannel dropped in the first frame after it
+     - the reset state kept by a dropped cycle; the state registers' ed bit
+       reset (``channel_state.sv`` 65)
    * - ``value_edges``
      - ``|C|² 2**18`` equal to the threshold product and one LSB below, P at
        the floor and above, E at the threshold and below, the largest field
@@ -181,12 +186,12 @@ Open points
 
 No case disagrees with the RTL. Three points are left to the documents:
 
-* The interface specification says that the detector takes the latest
+* The interface specification said that the detector takes the latest
   configuration in any cycle after the last metric of a frame and before
   the first metric of the next. At the detector's ports a transfer in the
   last cycle before a frame's first metric applies a frame later, as the
-  design review (E4) says. The bench follows E4, and the interface text
-  should say "at least two cycles before the first metric".
+  design review (E4) says. The bench follows E4, and the interface text now
+  says "at least two cycles before the first metric".
 * A transfer or metric in the first cycle in which ``rst_n`` is high is
   dropped, because the input registers clear with the registered reset.
   One cycle later it is taken. The specification does not say which, so no
@@ -202,3 +207,21 @@ No case disagrees with the RTL. Three points are left to the documents:
 
 The detector simulation is not part of ``make signoff``, and it did not run
 on a netlist.
+
+Release 1.3
+-----------
+
+Sign-off's mutants on the top left one survivor in the block that the
+merged change touched: ``rtl/channel_state.sv`` line 65, the state
+registers' reset condition stuck at 0 for the ed bit, so that a reset loads
+the last result's ed value. No word of the top's bench shows it, since
+every subchannel is written before the first word after a reset. The case
+``reset_kept`` drops a subchannel in the first frame after a reset of one
+cycle that follows loud frames, and that mutant, applied by hand to a
+scratch copy, fails it on the first word after the reset::
+
+   DETECTOR SIM FAIL case=reset_kept check=word edge 230: word 3 is effbd32651100, expected effbd32251100
+
+The unchanged RTL passes all eleven cases (5,215 checks), and each fault
+run fails in 11 of 11 cases. Sign-off's mutants run the top bench alone, so
+the survivor still counts there.

@@ -10,6 +10,23 @@ top's own LEF and Liberty were written::
 
    make handoff THREADS=8
 
+Release 1.3
+-----------
+
+In the release 1.3 run (``runs/release-1.3.rst``) ``make handoff
+THREADS=8`` ran in the clone of a39d270 brought to bc19861, after ``make
+signoff``, and ended with exit code 0 in 125 s. Every level's layout,
+views and netlist are its own again, and the parasitics are sign-off's at
+each corner. All 54 figures read back equal sign-off's within 0.001 ps::
+
+   handoff: channelizer in the top's GDS, 4 placed, 325553 instances and 232663 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 134234 instances and 104650 shapes as in its own GDS
+   handoff: 72 files in build/handoff/manifest.txt
+
+Its first try at a39d270 stopped on the first ``TT`` session: the read-back
+named the flow's Liberty copies by a make variable that was set after the
+include that used it, and looked in an empty path. bc19861 sets it first.
+
 Release 1.2
 -----------
 

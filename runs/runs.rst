@@ -448,3 +448,63 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0 router markers
      - 3,663.8, 1,729.4, 728.1 without the spares' 32.5, 13.6, 8.1
      - 2d040ce
+   * - detector-sim
+     - detector
+     - simulation at its own ports, 11 cases, and the fault runs
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 87ba954
+   * - hold-repair-stages
+     - every level
+     - routed, flow's timing (scratch builds, no spares)
+     - +29.9, +30.0, +197.3
+     - 0
+     - +5.2, +5.1, +10.1
+     - none reported
+     - 0 router markers
+     - not recorded
+     - 562d4e5
+   * - top-clock-tree
+     - cca_top
+     - routed, clock report (scratch builds)
+     - +148.1 to +197.3 over the builds, +180.9 at a39d270
+     - 0
+     - +10.1 to +10.6
+     - none reported
+     - 0 router markers
+     - not recorded
+     - a39d270
+   * - release-1.3
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - +40.4 (sign-off +46.8)
+     - 0
+     - +5.2 (sign-off +5.0)
+     - none reported
+     - 0
+     - 3,676.2 (with 240 spare cells)
+     - a39d270
+   * - release-1.3
+     - detector
+     - whole sign-off, SIGNOFF PASS
+     - +25.1 (sign-off +42.2)
+     - 0
+     - +5.2 (sign-off +5.6)
+     - none reported
+     - 0
+     - 1,720.2 (with 100 spare cells)
+     - a39d270
+   * - release-1.3
+     - cca_top
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc
+     - +180.9 (sign-off +191.4; flat +25.1)
+     - 0
+     - +10.1 (sign-off +9.3; flat +3.3)
+     - none reported
+     - M4.W.3 5,297 on the SRAMs
+     - 677.1 (own logic, with 60 spare cells)
+     - a39d270
