@@ -225,3 +225,12 @@ scratch copy, fails it on the first word after the reset::
 The unchanged RTL passes all eleven cases (5,215 checks), and each fault
 run fails in 11 of 11 cases. Sign-off's mutants run the top bench alone, so
 the survivor still counts there.
+
+The detector's own sign-off mutants leave three survivors, all in the
+configuration's ``arrived`` flag and its applied copy's clock gate
+(``rtl/detector_config.sv`` lines 58, 71 and 75), as in releases 1.1 and
+1.2. Applied by hand, one at a time, to a scratch copy (``arrived`` taken as
+1 in ``apply``, ``apply`` on the inverted flag, and the gate enable without
+its reset term), each fails the detector simulation, in 94, 574 and 6 of
+its checks. They still count as survivors in sign-off, whose mutants run
+the top bench alone.
