@@ -163,10 +163,11 @@ the functional sign-off checks (lock, design, bench, mutants) at every
 level, the channelizer's flow through placement with its checks, the
 floorplan and scan check, the equivalence proof of the placed channelizer
 and the early sign-off of every level, and ends with a count of passed and
-failed steps. At a39d270, the release 1.3 build, it passed 12 of 12 steps
-in 982 s in a fresh clone with an empty `HOME`, through `.ci/run`, beside
-the release run; at release 1.2 (a8e9510) 11 steps had taken 614 s
-(`runs/ci-lanes.rst`).
+failed steps. At the release 1.3 commit (77da6d8) it passed 12 of 12
+steps in 1,065 s in a fresh clone with an empty `HOME`, through `.ci/run`,
+the channelizer's functional checks with their mutants the longest at
+1,063 s; at a39d270, beside the release run, it had taken 982 s, and at
+release 1.2 (a8e9510) 11 steps took 614 s (`runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
