@@ -375,6 +375,151 @@ alone. S1 to S8 are its findings.
        origins, from which ``make spares`` measures.
      - Open.
 
+Release 1.4
+-----------
+
+Release 1.4 leaves the detector's subchannel state at its reset values in
+frames before the first configuration after a core reset, and reads the
+revision 0x0002 in ``ID``. The change was reviewed in the same way, from the
+specification and the change alone, before the RTL patch. V1 to V11 below
+are its findings. The detector's part can't be seen at the top's ports,
+where frame 0 is always configured, so V1 to V6 are covered by cases of the
+detector simulation at its own ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A subchannel dropped in the first configured frame after a core reset
+       keeps its reset bits, so it reads neither busy nor punctured while
+       every measured subchannel waits out PIFS, and a dropped primary reads
+       idle in bit 48. The word formula with an idle count of 0 gives a
+       puncturing bit of 1.
+     - medium
+     - The proposed reset value of 1 for the puncturing bit is not adopted.
+       The model stands and the RTL follows it, with pd, ed and puncturing
+       bits reset to 0. The word of that frame comes with ``align_error``
+       set, and the dropped-cycle rule is the same as in any later frame.
+       Specification statement: the interface specification lists the kept
+       state and its reset values once and states this case.
+     - ``first_configured_drop``
+   * - V2
+     - "Until the first configuration is applied" is a rule in time. The
+       state writes of an unconfigured frame's last slots land at the end of
+       the packet-detect pipeline, after the applied copy can have loaded,
+       and a gate on the live flag would let their zero-threshold results
+       through.
+     - medium
+     - Each subchannel's state write is gated with the configured flag that
+       every metric already carries through the packet-detect pipeline for
+       the word strobe, so the rule holds per frame and adds no register.
+       The interface specification states it per frame.
+     - ``preconfig_tail``
+   * - V3
+     - The first word was tied to the cycle in which a configuration
+       arrives, so the word of an unconfigured frame that ends after the
+       arrival, and an arrival in the middle of a frame, had no defined
+       outcome.
+     - low
+     - Specification statement: the first word after a core reset is that
+       of the first configured frame, whose first metric comes at least two
+       cycles after a configuration was taken. Earlier frames give no word,
+       and words keep their numbers from frame 0.
+     - ``first_word``
+   * - V4
+     - The reset value of the applied configuration was not given, and it
+       decides whether misaligned strobes before the first configuration set
+       ``align_error`` and which chain counts the frames. The kept state was
+       listed differently in two places.
+     - medium
+     - Specification statement of what the RTL does: every field of the
+       applied copy resets to 0, so chain 0 counts the frames, no chain is
+       checked and ``align_error`` can't be set before the first configured
+       frame. The frame counter runs through unconfigured frames. The kept
+       state is listed once, ``Ed`` included.
+     - ``preconfig_state``
+   * - V5
+     - A subchannel dropped in the first frame of a configuration shows the
+       earlier configuration's bits, not only its hangover, and the text
+       called the hangover "the one case". Whether the primary mask applies
+       to the stored bits or to the word was not said.
+     - low
+     - Specification statement: kept bits come from the last frame that
+       wrote them, from an earlier configuration or from reset, and "the one
+       case" is gone. Bit 32 + p is forced to 0 as the word is assembled,
+       with the frame's primary, and the stored bits are never masked, as in
+       the RTL and the model.
+     - ``first_frame_kept_bits``
+   * - V6
+     - No rule said what the detector does with ``cfg_valid`` at the edges of
+       its reset. Taken or ignored, the strobe decides whether frame 0 is
+       configured and whether any word follows.
+     - low
+     - Specification statement of the RTL. The input registers clear with
+       the registered reset, so a strobe with ``rst_n`` low or in the first
+       cycle with it high is ignored, and one from the second cycle on is
+       taken. The proposal to take the first cycle is not adopted. The top's
+       first transfer reaches the detector in the second cycle at the
+       earliest.
+     - ``cfg_at_reset_edge``
+   * - V7
+     - During a core reset, "reads its reset value" gives ``STATUS`` bit 2
+       clear and "set until acknowledged" gives it set, so a write inside
+       the reset could read as done. "Initializing" was not defined.
+     - low
+     - Specification statement of the RTL: ``STATUS`` reads 0, bit 2
+       included, while the core is in reset or initializing, which is the
+       zero-fill. Software waits for bit 0 with bit 2. The proposal to keep
+       bit 2 live is not adopted.
+     - ``core_reset`` in the top bench, which reads ``STATUS``,
+       ``BIST_STATUS`` and ``BIST_FAIL`` as 0 inside the core reset. No run
+       writes a register inside a core reset.
+   * - V8
+     - After a scan shift a core reset alone keeps the register file's
+       shifted contents and sends them to the detector as its first
+       configuration, and leaves the handshake's ``pclk`` side shifted.
+     - low
+     - Specification statement: both ``presetn`` and ``rst_n`` must follow a
+       scan shift before functional traffic.
+     - None, specification text.
+   * - V9
+     - The interface specification said that a core reset acts in full
+       however short it is, and the integration notes ask for two rising
+       edges. A level at one edge that misses the synchronizer's setup or
+       hold can be lost.
+     - low
+     - Specification statement: a reset low at two or more edges is always
+       taken, and the chip must give two. One low at exactly one edge with
+       setup and hold met acts in full.
+     - ``bist`` and ``bist_fault`` in the top bench, whose one-cycle core
+       resets are driven at the falling edge of ``clk``.
+   * - V10
+     - Releases 1.0 to 1.3 all read 0x0001 in ``ID``, though release 1.2
+       changed the word, so the field did not count revisions.
+     - low
+     - The field reads 0x0001 in releases 1.0 to 1.3 and is incremented
+       with every RTL change from 0x0002 on. ``ID`` reads 0xCCA70002.
+     - ``powerup``, ``apb_reset`` and ``skew`` in the top bench, which read
+       ``ID`` after a write to it, after an APB reset and after an
+       alignment error.
+   * - V11
+     - The specification's history said that the RTL had changed once, and
+       the change named no release route. A fault that undoes the new gate
+       survives every top-level run.
+     - low
+     - The specification's history gives this change, its reason, these
+       rows and its route, a metal-only ECO on release 1.3's routed
+       databases with spare cells. The detector's sign-off keeps a fault
+       that undoes the gate.
+     - The specification's section "RTL change after the freeze", and the
+       ECO's sign-off fault, which the detector simulation must fail.
+
 Not adopted
 -----------
 
