@@ -3,13 +3,16 @@
 # PARTITION_STAGE or TOP_STAGE is place, and build nothing, so a missing
 # result fails. Each check is a router session with at most CHECK_THREADS
 # threads, one corner to a session. CHECK_ROOT holds the levels' folders.
+# Flat timing reads each routed level's netlist and parasitics from its
+# sign-off run under SIGNOFF_ROOT, with the timer set as sign-off's.
 CHECK_ROOT ?= build
+SIGNOFF_ROOT ?= build/signoff
 PARTITION_STAGE ?= final
 TOP_STAGE ?= final
 CHECK_THREADS ?= 4
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= SS FF
-check_env = CHECK_ROOT=$(CHECK_ROOT) PARTITION_STAGE=$(PARTITION_STAGE) TOP_STAGE=$(TOP_STAGE) THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+check_env = CHECK_ROOT=$(CHECK_ROOT) SIGNOFF_ROOT=$(SIGNOFF_ROOT) TIMER_SETUP=$(timer_setup) PARTITION_STAGE=$(PARTITION_STAGE) TOP_STAGE=$(TOP_STAGE) THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 check_session = laypnr -no_splash -exit -threads $(CHECK_THREADS) $(1)
 check_space := $(subst ,, )
 estimated_levels = $(if $(filter place,$(PARTITION_STAGE)),$(PARTITIONS)) $(if $(filter place,$(TOP_STAGE)),cca_top)

@@ -24,6 +24,14 @@ export WIRE_CHECK := tools/wire_check.tcl
 # The router writes a partition's LEF with only its edge in detail.
 export ABSTRACT_WRITER := tools/abstract_lef.tcl
 
+# TIMER
+# The router's timer by default times the inputs of a gate that share one net
+# as switching together, and sign-off's times each alone. A timed layout
+# session takes that setting before its script, so that scripts shared with
+# the base levels stay as they are.
+timer_setup := tools/timer.tcl
+timed_layout = laypnr -no_splash -exit -threads $(THREADS) <(echo source $(timer_setup); echo source $(1))
+
 # ECO
 # The router's hold repair also pads ends that meet the margin narrowly, and
 # its setup repair moves cells and may place a full die again. On a routed
