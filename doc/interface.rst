@@ -106,9 +106,11 @@ Top-level ports
      - scan chains of all three levels, outputs tied low until stitching
 
 ``TOP_SCAN_CHAINS`` is 4 x 8 (channelizers) + 4 (detector) + 3 (top) = 39.
-A scan shift leaves every register with shifted data, the detector's
-hangover bits and configuration flags too, so a core reset must follow it
-before functional traffic.
+A scan shift leaves every register with shifted data, the register file's
+contents and the detector's hangover bits and configuration flags included.
+Both ``presetn`` and ``rst_n`` must follow it before functional traffic, because
+a core reset alone keeps the register file's shifted contents and sends them
+to the detector as its first configuration.
 
 Partition ports
 ---------------
@@ -440,11 +442,11 @@ mask (22-bit sums):
    Cs = sum of metric_corr   Ps = sum of metric_power   Es = sum of metric_energy
    raw = (Ps > power_floor) and ((Cs_re² + Cs_im²) * 2**18 >= pd_threshold * Ps²)
    pd = raw or (H[s] and not first)
-   H[s] = raw                  after frame m                           (0 after reset)
-   Ed[s] = Es                  at the end of frame m if m % 80 == 79   (0 after reset)
+   H[s] = raw                  after frame m
+   Ed[s] = Es                  at the end of frame m if m % 80 == 79
    ed = (Es >= ed_threshold) or (Ed[s] >= ed_threshold)    (Ed as before this frame)
    busy = pd or ed
-   idle[s] = 0 if busy, else min(idle[s] + 1, 4095)         (0 after reset)
+   idle[s] = 0 if busy, else min(idle[s] + 1, 4095)
 
 ``pd_threshold`` is the threshold on ``|C|² / P²`` in units of 2**-16. The
 factor 2**18 is 2**16 for the threshold times 4 for the LSB of C.
@@ -464,10 +466,42 @@ write of any RW register (a PIFS or PRIMARY write as well) drops a hangover
 that falls in the first frame after it. That frame is the one whose first
 metric reaches the detector after the transfer's values were taken into the
 detector's applied copy, and it ends with its sixteenth metric, dropped or
-not. The
-detector counts metric frames from frame 0 after the core reset, and until
-its first configuration is applied ``Ed`` and ``idle`` keep their reset
-values.
+not.
+
+Each subchannel holds the state below from one of its metrics to the next.
+Only an accepted metric of a configured frame writes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - bits
+     - reset
+     - value written
+   * - ``pd`` bit
+     - 1
+     - 0
+     - the reported ``pd``, hangover included
+   * - ``ed`` bit
+     - 1
+     - 0
+     - ``ed``
+   * - puncturing bit
+     - 1
+     - 0
+     - ``busy or idle[s] < pifs_frames``, never masked for the primary
+   * - hangover ``H[s]``
+     - 1
+     - 0
+     - ``raw``
+   * - idle count ``idle[s]``
+     - 12
+     - 0
+     - ``idle[s]`` as above
+   * - completed energy ``Ed[s]``
+     - 22
+     - 0
+     - ``Es``, in frames with m % 80 == 79 only
 
 After the last bin of a frame the word is issued:
 
@@ -491,29 +525,77 @@ After the last bin of a frame the word is issued:
    * - 51
      - primary 160 busy: any busy in ``8 (p // 8)`` to ``8 (p // 8) + 7``
 
-The puncturing bit uses ``idle[s]`` as updated in the same frame. The
-primary 20 MHz subchannel is never punctured, so bit 32 + p of the word reads
-0 for the frame's primary p, and the primary's state is in bit 48. Bit 48 is
-the primary's busy alone, so an idle time below PIFS on the primary does not
-show in the word.
+The word's bits for subchannel s are its stored bits after the frame. The
+puncturing bit uses ``idle[s]`` as updated in the same frame. The primary
+20 MHz subchannel is never punctured, so bit 32 + p of the word reads 0 for
+the frame's primary p, and the primary's state is in bit 48. The mask is
+applied as the word is assembled, with the frame's primary, and the stored
+puncturing bits are never masked. Bit 48 is the primary's busy alone, so an
+idle time below PIFS on the primary does not show in the word.
 
-Word m reflects metric frame m. Words are issued only after a configuration
-has arrived since the last core reset. A new configuration is applied by the
+Word m reflects metric frame m. A new configuration is applied by the
 detector at the next frame boundary, so one word never mixes settings. The
 detector takes the latest configuration that reaches its ports after the last
 metric of a frame and at least two cycles before the first metric of the
-next. One that arrives later applies from the frame after, and one that
-arrives at least two cycles before the first metric after a reset applies
-from frame 0. If the
-enabled chains' metric strobes or subchannels differ in a cycle, that cycle's
-metrics are dropped and ``align_error`` is set until the next core reset. A
-dropped cycle still counts towards its frame, and its subchannel keeps its
-bits, idle counter, completed energy and hangover bit. A subchannel dropped
-in the first frame of a new configuration therefore keeps the earlier
-configuration's hangover into the second frame. This is the one case in which
-a word takes a value from an earlier configuration, and it needs an alignment
-error. With no chain enabled, chain 0's
-strobe counts the frames and every sum is zero.
+next. One that arrives later applies from the frame after.
+
+If the enabled chains' metric strobes or subchannels differ in a cycle, that
+cycle's metrics are dropped and ``align_error`` is set until the next core
+reset. A dropped cycle still counts towards its frame, and its subchannel
+keeps its state, so the word shows the bits of the last frame that wrote
+them. In the first frame of a configuration these can be the earlier
+configuration's bits, and the kept hangover bit carries the earlier packet
+detect into the second frame. In the first configured frame after a core
+reset they are the reset values, so the subchannel reads neither busy nor
+punctured, and a dropped primary counts as idle in bits 48 to 51. Each of
+these words needs an alignment error, and ``align_error`` is already set
+when the word is issued. With no chain enabled, chain 0's strobe counts the
+frames and every sum is zero.
+
+First configuration after a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset sets every field of the detector's applied configuration to 0
+(chain mask, packet-detect threshold, power floor, energy-detect threshold,
+PIFS and primary) and clears the new-configuration flag. The detector counts
+metric frames from frame 0 after the reset, frames without a configuration
+included, so m % 80 stays in step with the channelizers' 80-frame energy
+interval. Until the first configuration is applied the mask of 0 enables no
+chain. Chain 0's strobe then counts the frames, no chain is checked and
+every sum is zero. ``align_error`` can't be set before the first configured
+frame, and a chain other than 0 that strobes alone counts no frame.
+
+A frame is configured when its first metric reaches the detector's ports at
+least two cycles after a configuration has been taken there since the core
+reset. Frames before the first configured frame leave every subchannel's
+state at its reset values and issue no word. The first word after a core
+reset is therefore that of the first configured frame, which has ``first``
+set. Words keep their frame numbers counted from frame 0, so the first word
+can be word 1 or later. The rule holds for each frame, not each cycle. Every
+metric carries its frame's configured flag through the packet-detect
+pipeline, so a metric of an earlier frame whose state write falls after the
+configuration has been applied still writes nothing.
+
+At the detector's ports a core reset ends one cycle after ``rst_n`` rises,
+because the input registers clear with the registered reset. A ``cfg_valid``
+or metric strobe in a cycle with ``rst_n`` low, or in the first cycle with
+``rst_n`` high, is ignored. An ignored configuration is lost, so no word is
+issued until another one is taken, and an ignored metric counts towards no
+frame. From the second cycle with ``rst_n`` high every strobe is taken, and
+a configuration taken then applies from frame 0 when the first metric comes
+at least two cycles after it. In the top the crossing leaves reset with the
+detector's ``rst_n``, and its first transfer reaches the detector in the
+second cycle at the earliest.
+
+Release 1.3 differs in these frames alone. They wrote the subchannel state
+under the zero configuration, where every ``ed`` is 1 because the threshold
+is 0, so they left the ed and puncturing bits of each subchannel set. A
+subchannel dropped in the first configured frame then showed those bits.
+With subchannel 3 dropped, a trial word read ``c907890781040`` in release
+1.3, where this release and the model give ``8907090701040`` (the ed and
+puncturing bits of subchannel 3, and primary 80 busy). Only the detector's
+own ports can show the difference, because the top takes samples only once
+a configuration has arrived, so frame 0 is always configured there.
 
 Input aligner
 -------------
@@ -562,8 +644,8 @@ without an error, and write-only registers read as zero.
      - ``ID``
      - RO
      - 31:0
-     - 0xCCA70001
-     - block identifier
+     - 0xCCA70002
+     - block identifier 0xCCA7 (31:16) and RTL revision (15:0)
    * - 0x004
      - ``CHAIN_MASK``
      - RW
@@ -625,16 +707,25 @@ without an error, and write-only registers read as zero.
      - 0
      - fail bit per memory, as in the BIST map
 
+The revision in ``ID`` bits 15:0 reads 0x0001 in releases 1.0 to 1.3, although
+release 1.2 changed the hangover and primary rules of the word. From 0x0002
+(release 1.4) on it is incremented with every RTL change. Release 1.4
+differs from release 1.3 only at the detector's ports, in the frames before
+its first configuration (section "Detector").
+
 Configuration transfer. Every write to a RW register starts a transfer of the
 whole configuration (mask, thresholds, floor, PIFS, primary) to the core by a
 request and acknowledge handshake with held data. A write while a transfer is
 in flight updates the register at once, and one more transfer follows the
 current one, so the core always ends with the latest values. The aligner uses
 the new mask as soon as it arrives, and the detector at its next frame
-boundary. ``STATUS`` bit 2 is set from the write until the last transfer has
-been acknowledged, so software that waits for it to clear knows that the core
-holds the values written. It is also set from the end of an APB reset until
-the defaults have been acknowledged.
+boundary. ``STATUS`` bit 2 is set from the write until the last transfer
+has been acknowledged, and from the end of an APB reset until the defaults
+have been acknowledged. While the core is in reset or initializing (section
+"Reset behaviour"), ``STATUS`` reads 0, bit 2 included, even with a transfer
+waiting. Software that waits for bit 2 to clear therefore also waits for
+bit 0, and with bit 0 set and bit 2 clear the core holds the values
+written.
 
 Reset behaviour
 ---------------
@@ -643,11 +734,12 @@ Core reset alone (``rst_n``). Clears the datapath, the detector, the BIST
 controller and collars, the report registers and the status flags. Memories
 are then zero-filled. At the end of the reset the core requests the whole
 configuration again, and ``cca_valid`` stays low until it has arrived. The
-register file keeps its contents. While the core is in reset or initializing,
-chain samples are dropped and APB reads of core status (``STATUS``,
-``BIST_STATUS``, ``BIST_FAIL``) return their reset values. Samples are
-accepted again at most 300 core cycles plus 10 ``pclk`` cycles after ``rst_n``
-rises; ``STATUS`` bit 0 shows it. The core is ready only once its memories
+register file keeps its contents. Initializing is the zero-fill of the
+memories. While the core is in reset or initializing, APB reads of
+``STATUS``, ``BIST_STATUS`` and ``BIST_FAIL`` return 0, ``STATUS`` bit 2
+included. Chain samples are dropped until the core is ready, which
+``STATUS`` bit 0 shows at most 300 core cycles plus 10 ``pclk`` cycles after
+``rst_n`` rises. The core is ready only once its memories
 are zero-filled and a configuration has arrived since the reset, so the
 detector always holds a configuration before its first metric.
 
@@ -662,16 +754,20 @@ ignores transfers while it lasts. When it ends, the defaults are transferred
 to the core, which keeps running; the detector applies them at its next frame
 boundary. If the core leaves its own reset while the register file is still
 in reset, no configuration can reach it, so the core stays not ready and drops
-samples until the defaults have arrived. The first access after the APB reset
-then reads ``STATUS`` bit 0 clear and bit 2 set.
+samples until the defaults have arrived. The first access after the APB
+reset then reads ``STATUS`` as 0x4 (bit 0 clear, bit 2 set) once the
+zero-fill is done, and as 0 during it.
 
 A handshake cut by either reset restarts cleanly from the side that reset.
 
-A core reset acts in full however short it is. ``rst_n`` low at a single
-rising edge of ``clk`` clears the same state as a long reset and is followed
-by the same zero-fill, so the words after it are those of zero memories. The
-synchronizer and the register stages delay the reset but keep its length in
-cycles.
+A reset that is low at two or more rising edges of its own clock is always
+taken, and the chip must hold each reset low that long. A low level at a
+single edge that misses the setup or hold of the synchronizer's first flop
+can resolve high and be lost. A core reset low at exactly one rising edge of
+``clk``, with setup and hold met as the testbench drives it, acts in full. It
+clears the same state as a long reset and is followed by the same zero-fill,
+so the words after it are those of zero memories. The synchronizer and the
+register stages delay the reset but keep its length in cycles.
 
 BIST
 ----

@@ -52,7 +52,8 @@ module channel_state (
     logic        punctured_bit;
     logic        hangover_bit;
 
-    assign write[s] = result_valid && result_accept && result_subchannel == 4'(s);
+    // Frames before the first configuration leave the state at its reset value.
+    assign write[s] = result_valid && result_accept && result_configured && result_subchannel == 4'(s);
 
     clock_gate u_state_gate (
       .clk         (clk),

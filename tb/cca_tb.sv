@@ -14,7 +14,7 @@ module cca_tb;
   localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h024;
   localparam logic [11:0] BIST_FAIL_ADDRESS = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'hCCA70001;
+  localparam logic [31:0] ID_VALUE = 32'hCCA70002;
   localparam logic [3:0] CHAIN_MASK_DEFAULT = 4'hF;
   localparam logic [15:0] PD_THRESHOLD_DEFAULT = 16'h4000;
   localparam logic [21:0] POWER_FLOOR_DEFAULT = 22'h000040;

@@ -638,6 +638,121 @@ def reset_kept():
     return t
 
 
+# Frames before the first configuration applies leave every subchannel in
+# its reset state, whatever their metrics. Every subchannel is loud and X
+# detects in frames 0 to 2, and the transfer arrives in the middle of frame
+# 2, so frame 3 is the first configured one. W and X are dropped there and
+# read the reset's bits, W's primary 40 group too, and X takes no hangover
+# into frame 4. The other subchannels count idle frames from zero, so with a
+# PIFS of 3 Y's bitmap bit clears in frame 5 and W's, which stood still in
+# frame 3, in frame 6.
+def first_configured_drop():
+    w, x, y = 5, 10, 13
+    t = Timeline("first_configured_drop", seed=12)
+    busy = {s: "loud" for s in range(SLOTS)}
+    busy[x] = "packet"
+    kinds = {m: busy for m in range(3)}
+    kinds.update({m: {s: "quiet" for s in range(SLOTS)} for m in range(3, 7)})
+    kinds[3].update({w: "loud", x: "packet"})
+    t.wait(3)
+    starts = t.frames(7, kinds=kinds)
+    t.configure(configuration(pifs_frames=3, primary=4), starts[2] + SPACING * 8 + 1)
+    t.drop(starts[3] + SPACING * slot_of(w), chain=2)
+    t.drop(starts[3] + SPACING * slot_of(x), chain=0, subchannel=y)
+    t.write()
+    assert t.applied == [starts[3]] and [m for _, _, m, _ in t.words] == [3, 4, 5, 6]
+    assert [bit(t, 3, name, w) for name in ("pd", "ed", "puncture")] == [0, 0, 0]
+    assert [bit(t, 3, name, x) for name in ("pd", "ed", "puncture")] == [0, 0, 0]
+    assert [bit(t, m, "pd", x) for m in (3, 4)] == [0, 0]
+    assert [bit(t, m, "puncture", y) for m in range(3, 7)] == [1, 1, 0, 0]
+    assert [bit(t, m, "puncture", w) for m in range(3, 7)] == [0, 1, 1, 0]
+    assert fields(t, 3)["primary40"] == 0
+    return t
+
+
+# The first configured frame after a reset ends on a dropped cycle. Frames 0
+# and 1 run unconfigured with every subchannel loud, and the transfer, with
+# chains 1 and 2 enabled, applies from frame 2. There slot 15 (V) is dropped
+# by a missing strobe and X by another subchannel. The dropped sixteenth
+# metric still ends the frame and issues its word, V and X read the reset's
+# bits, and U, which detects in frame 2 alone, keeps pd in frame 3 by
+# hangover.
+def first_configured_end_dropped():
+    u, v, x = 11, model.SUBCHANNEL_OF_SLOT[15], 2
+    t = Timeline("first_configured_end_dropped", seed=13)
+    busy = {s: "loud" for s in range(SLOTS)}
+    quiet = {s: "quiet" for s in range(SLOTS)}
+    kinds = {0: busy, 1: busy, 2: dict(quiet), 3: quiet, 4: quiet}
+    kinds[2].update({u: "packet", v: "loud", x: "loud"})
+    t.wait(3)
+    starts = t.frames(2, kinds=kinds)
+    t.configure(configuration(chain_mask=0b0110, pifs_frames=2, primary=6), t.now - APPLY_LEAD)
+    starts += [t.frame(frame_values(t.random, kinds[m]))[0] for m in range(2, 5)]
+    t.drop(starts[2] + SPACING * 15, chain=1)
+    t.drop(starts[2] + SPACING * slot_of(x), chain=2, subchannel=u)
+    t.write()
+    last, _, frame, _ = t.words[0]
+    assert t.applied == [starts[2]] and (last, frame) == (starts[2] + SPACING * 15, 2)
+    for s in (v, x):
+        assert [bit(t, 2, name, s) for name in ("pd", "ed", "puncture")] == [0, 0, 0]
+        assert [bit(t, m, "puncture", s) for m in (2, 3, 4)] == [0, 1, 0]
+    assert [bit(t, m, "pd", u) for m in (2, 3, 4)] == [1, 1, 0]
+    assert fields(t, 2)["primary40"] == 0
+    return t
+
+
+# A core reset in mid-traffic returns the applied configuration to its reset
+# state, so the frames after it run unconfigured until a new transfer. Under
+# the configuration every subchannel but Y is loud and X detects. The reset
+# of two cycles falls inside a frame, the metrics go on through three
+# unconfigured frames and no word leaves. A transfer of the same values then
+# applies from frame 3, where W and X are dropped and read the reset's bits,
+# X with no hangover in frame 4. Y, idle past PIFS before the reset, counts
+# again from zero.
+def core_reset_unconfigured():
+    w, x, y = 9, 3, 14
+    t = Timeline("core_reset_unconfigured", seed=14)
+    base = configuration(pifs_frames=4, primary=8)
+    t.configure(base)
+    t.wait(3)
+    busy = {s: "loud" for s in range(SLOTS)}
+    busy.update({x: "packet", y: "quiet"})
+    t.frames(5, kinds={m: busy for m in range(5)})
+
+    split = frame_values(t.random, busy)
+    for slot in range(6):
+        s = model.SUBCHANNEL_OF_SLOT[slot]
+        t.metric([(s,) + chain for chain in split[s]])
+    t.wait(3)
+    t.reset(2)
+
+    # the detector's frames after the reset start at slot 6
+    after = []
+    for m in range(7):
+        kind = busy if m < 3 else {s: "quiet" for s in range(SLOTS)}
+        if m == 3:
+            kind.update({w: "loud", x: "packet"})
+        values = frame_values(t.random, kind)
+        for n in range(SLOTS):
+            s = model.SUBCHANNEL_OF_SLOT[(6 + n) % SLOTS]
+            after.append((t.metric([(s,) + chain for chain in values[s]]), s))
+    third = after[3 * SLOTS:4 * SLOTS]
+    t.configure(base, third[0][0] - APPLY_LEAD)
+    t.drop(next(edge for edge, s in third if s == w), chain=1)
+    t.drop(next(edge for edge, s in third if s == x), chain=3, subchannel=y)
+    t.write()
+
+    assert [(m, n) for _, _, m, n in t.words] == [(m, 0) for m in range(5)] + [(m, 1) for m in range(3, 7)]
+    assert [bit(t, m, "puncture", y) for m in range(5)] == [1, 1, 1, 0, 0]
+    assert [bit(t, m, "pd", x) for m in range(5)] == [1] * 5
+    for s in (w, x):
+        assert [bit(t, 3, name, s, segment=1) for name in ("pd", "ed", "puncture")] == [0, 0, 0]
+    assert [bit(t, m, "pd", x, segment=1) for m in (3, 4)] == [0, 0]
+    assert [bit(t, m, "puncture", y, segment=1) for m in range(3, 7)] == [1, 1, 1, 0]
+    assert fields(t, 3, segment=1)["primary40"] == 0
+    return t
+
+
 # Values at the edges of every comparison: |C|^2 2^18 equal to the threshold
 # product and one LSB of C below it, P at the floor and one above, E at the
 # energy threshold and one below, and fields at the largest values that
@@ -700,7 +815,8 @@ def main():
     parser.parse_args()
     CASES.mkdir(exist_ok=True)
     cases = [aligned(), dropped_cycles(), first_frame_end_dropped(), first_frame_hangover(), completed_energy(),
-             chain_masks(), late_chain(), configuration_timing(), core_reset(), reset_kept(), value_edges()]
+             chain_masks(), late_chain(), configuration_timing(), core_reset(), reset_kept(), value_edges(),
+             first_configured_drop(), first_configured_end_dropped(), core_reset_unconfigured()]
     (CASES / "detector_cases.txt").write_text(NOTE + "".join(f"{case.name}\n" for case in cases))
 
 
