@@ -100,11 +100,29 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: build/abstracts/%.lef build/ab
 .PHONY: $(addprefix route-,$(LEVELS))
 $(addprefix route-,$(LEVELS)): route-%: build/%/final.gds build/%/final_timing.rpt
 
+# BASE RTL
+# The levels are built from the RTL of release 1.3, on whose routed layouts
+# the metal-only change is made (eco/eco.mk). That RTL is the tree's with the
+# change undone by the two fault patches of sign-off, each of which undoes
+# one part of it.
+BASE_DIR := build/base
+BASE_PATCHES := tests/faults/state_before_configuration.patch tests/faults/id_revision.patch
+BASE_RTL := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL))
+
+$(BASE_DIR)/rtl.done: $(RTL) $(BASE_PATCHES)
+	rm -rf $(BASE_DIR)/rtl
+	mkdir -p $(BASE_DIR)
+	cp -r rtl $(BASE_DIR)/
+	for patch in $(BASE_PATCHES); do patch -d $(BASE_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+$(BASE_RTL): $(BASE_DIR)/rtl.done ;
+
 # SYNTHESIS
 # The top is synthesized with its partitions as black boxes, and is bound to
 # their abstracts in layout. It alone has the APB reset beside the core's.
-build/%/synth.v: $(RTL) $(SDC) tools/synth.tcl $(make_files)
-	$(call stage,$(call synthesize,$*,build/$*,$(RTL),$(SDC_DIR)/$*_func.sdc,$(if $(filter cca_top,$*),$(PARTITIONS)),rst_n $(if $(filter cca_top,$*),presetn)))
+build/%/synth.v: $(BASE_RTL) $(SDC) tools/synth.tcl $(make_files)
+	$(call stage,$(call synthesize,$*,build/$*,$(BASE_RTL),$(SDC_DIR)/$*_func.sdc,$(if $(filter cca_top,$*),$(PARTITIONS)),rst_n $(if $(filter cca_top,$*),presetn)))
 
 # FLOORPLAN
 # Outline, macros, pins, taps, power grid and the swap to scan flops.
@@ -241,3 +259,5 @@ partition_gds = $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 build/cca_top/final.gds: build/%/final.gds: build/%/final.odb flow/gds.py $(partition_lefs) $(partition_gds) $(make_files)
 	$(call stage,GDS_DEF=build/$*/final.def GDS_OUT=$@ GDS_LEFS="$(gds_lefs) $(partition_lefs)" \
 	  GDS_CELLS="$(gds_cells) $(partition_gds)" GDS_ALLOW_EMPTY="fake.*" klayout -zz -r flow/gds.py,build/$*/gds.log)
+
+include eco/eco.mk

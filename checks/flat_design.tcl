@@ -8,7 +8,10 @@ set instances {u_channelizer0 channelizer u_channelizer1 channelizer u_channeliz
 # NETLISTS AND PARASITICS
 # Partitions and top each come from their routed stage, or from placement
 # with estimated wires where the stage says so. CHECK_ROOT can point at
-# copies of the levels' results.
+# copies of the levels' results. Where the caller has set signoff_root, a
+# routed level is read from its sign-off run instead: the netlist that
+# sign-off wrote from the routed DEF and the corner's parasitics that it
+# extracted and timed.
 set root $::env(CHECK_ROOT)
 set stages [dict create channelizer $::env(PARTITION_STAGE) detector $::env(PARTITION_STAGE) cca_top $::env(TOP_STAGE)]
 set netlists {}
@@ -17,8 +20,13 @@ set missing {}
 dict for {level stage} $stages {
   switch $stage {
     final {
-      set netlist $root/$level/final.v
-      set spef $root/$level/final.spef
+      if {[info exists signoff_root]} {
+        set netlist $signoff_root/$level/layout/final.v
+        set spef $signoff_root/$level/parasitics/$corner.spef
+      } else {
+        set netlist $root/$level/final.v
+        set spef $root/$level/final.spef
+      }
     }
     place {
       set netlist $root/$level/place.v
@@ -37,11 +45,18 @@ dict for {level stage} $stages {
   dict set parasitics $level $spef
 }
 if {[llength $missing] > 0} {
-  error "flat design: missing [join $missing {, }]; a level that is not routed yet can be read as placed, with TOP_STAGE or PARTITION_STAGE set to place"
+  set hint "a level that is not routed yet can be read as placed, with TOP_STAGE or PARTITION_STAGE set to place"
+  if {[info exists signoff_root]} {
+    set hint "a routed level is read from its sign-off run (make signoff-LEVEL), and $hint"
+  }
+  error "flat design: missing [join $missing {, }]; $hint"
 }
 set estimated [expr {"place" in [dict values $stages]}]
 set label [join [lmap {level stage} $stages {expr {$stage eq "final" ? "$level routed" : "$level PLACED, estimated wires"}}] ", "]
 puts "flat design: $label"
+dict for {level netlist} $netlists {
+  puts "flat design: $level from $netlist and [dict get $parasitics $level]"
+}
 
 dict for {level netlist} $netlists {
   read_verilog $netlist

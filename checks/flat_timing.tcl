@@ -1,3 +1,7 @@
+# Routed levels are read and timed as sign-off timed them, so a level
+# without its sign-off run fails here.
+source $::env(TIMER_SETUP)
+set signoff_root $::env(SIGNOFF_ROOT)
 source checks/flat_design.tcl
 set failures $unread
 
@@ -25,9 +29,10 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -digits 1
 
 # EACH LEVEL
-# Flat slack at the endpoints inside each instance, beside the slack of the
-# level's own routed run in the same scene. The partitions' own runs time
-# their ports against budgets, so their figures may differ either way.
+# Flat slack at the endpoints inside each instance, beside the slack that
+# the level's own sign-off run gives in the same mode and corner. The
+# partitions' own runs time their ports against budgets, so their figures
+# may differ either way.
 set endpoints [concat [all_registers -data_pins] [all_outputs]]
 foreach cell [get_cells -hierarchical *] {
   if {[regexp {^fake} [get_property $cell ref_name]]} {
@@ -53,21 +58,23 @@ foreach object $endpoints {
   }
 }
 
-proc own_slack {level scene} {
-  global root
-  set report $root/$level/final_timing.rpt
+proc own_slack {level} {
+  global signoff_root mode corner
+  set report $signoff_root/$level/report.json
   if {![file exists $report]} {
-    return "no routed run of its own"
+    error "$report is missing"
   }
   set file [open $report]
   set text [read $file]
   close $file
-  set number {(-?[0-9.]+)}
-  if {![regexp "routed $scene: setup WNS $number ps, TNS $number ps, hold WNS $number ps, TNS $number ps" \
-      $text -> setup setup_total hold hold_total]} {
-    error "$report has no line for $scene"
+  set slacks {}
+  foreach side {setup hold} {
+    if {![regexp "\"${side}_slack_${mode}_${corner}_ns\": (-?\[0-9.eE+-\]+)" $text -> slack]} {
+      error "$report has no ${side}_slack_${mode}_${corner}_ns"
+    }
+    lappend slacks [expr {1000.0 * $slack}]
   }
-  format "own run setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold
+  format "sign-off setup WNS %.1f ps, hold WNS %.1f ps" {*}$slacks
 }
 
 foreach owner {u_channelizer0 u_channelizer1 u_channelizer2 u_channelizer3 u_detector cca_top} {
@@ -76,7 +83,7 @@ foreach owner {u_channelizer0 u_channelizer1 u_channelizer2 u_channelizer3 u_det
     lappend failures "$owner: no timed endpoint"
     continue
   }
-  set own [expr {[dict get $stages $level] eq "final" ? [own_slack $level $scene] : "placed, no routed run of its own"}]
+  set own [expr {[dict get $stages $level] eq "final" ? [own_slack $level] : "placed, no sign-off run"}]
   puts [format "flat %s %s: setup WNS %.1f ps, hold WNS %.1f ps; %s %s" $scene $owner \
     [dict get $worst $owner max] [dict get $worst $owner min] $level $own]
 }

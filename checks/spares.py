@@ -126,7 +126,7 @@ def spare_kind(name):
     return (int(match.group(1)), match.group(2)) if match else None
 
 
-def judge_level(level, path, masters):
+def judge_level(level, path, masters, limit, taken_max):
     design = read_def(path)
     dbu = design["dbu"]
     failures = []
@@ -207,7 +207,6 @@ def judge_level(level, path, masters):
           f"{100.0 * total / max(cells, 1):.2f}% of the level's {cells} logic cells; "
           f"{len(px)} core points every {STEP_UM} um")
     print(f"  {'kind':<11} {'cells':>5} {'free':>5} {'um2':>7}  {'master':<22} {'reach um':>8}  farthest point")
-    limit = REACH_UM[level]
     for kind in KINDS + sorted(set(spares) - set(KINDS)):
         entries = spares.get(kind, [])
         free = [entry for entry in entries if entry[4]]
@@ -230,7 +229,9 @@ def judge_level(level, path, masters):
             failures.append(f"{kind}: {figure:.1f} um from ({px[worst] / dbu:.1f}, {py[worst] / dbu:.1f}) "
                             f"to the nearest, {limit:.0f} um at most")
     if taken:
-        print(f"  taken by a change: {' '.join(sorted(taken)[:8])}{' ...' if len(taken) > 8 else ''}")
+        print(f"  taken by a change: {len(taken)}, {' '.join(sorted(taken)[:8])}{' ...' if len(taken) > 8 else ''}")
+    if taken_max is not None and len(taken) > taken_max:
+        failures.append(f"{len(taken)} spares taken, {taken_max} at most")
     for failure in failures:
         print(f"FAIL {level}: {failure}")
     print(f"spares {level}: {'passed' if not failures else f'{len(failures)} failed'}, reach {limit:.0f} um at most")
@@ -241,7 +242,22 @@ def main():
     parser = argparse.ArgumentParser(description="Count each level's spare cells by kind and measure their reach.")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--def", dest="defs", nargs="+", required=True, metavar="LEVEL=DEF")
+    # A metal-only change's database is judged against its own reach and
+    # against the spares that the change planned to take.
+    parser.add_argument("--reach", nargs="+", default=[], metavar="LEVEL=UM")
+    parser.add_argument("--taken-max", nargs="+", default=[], metavar="LEVEL=COUNT")
     arguments = parser.parse_args()
+    limits = dict(REACH_UM)
+    taken_max = {}
+    try:
+        for item in arguments.reach:
+            level, _, value = item.partition("=")
+            limits[level] = float(value)
+        for item in arguments.taken_max:
+            level, _, value = item.partition("=")
+            taken_max[level] = int(value)
+    except ValueError:
+        sys.exit("spares: --reach takes LEVEL=UM and --taken-max LEVEL=COUNT")
     try:
         masters = read_lefs(arguments.lef)
     except (OSError, ValueError, IndexError) as error:
@@ -252,7 +268,7 @@ def main():
         if level not in REACH_UM or not path:
             sys.exit(f"spares: '{item}' is not LEVEL=DEF for a level of the design")
         try:
-            passed &= judge_level(level, path, masters)
+            passed &= judge_level(level, path, masters, limits[level], taken_max.get(level))
         except (OSError, ValueError, KeyError, IndexError) as error:
             print(f"FAIL {level}: {error}")
             passed = False

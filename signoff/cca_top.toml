@@ -5,13 +5,48 @@ design = "design.json"
 patience = 3
 
 [vars]
-build = "build/cca_top"
-abstracts = "build/abstracts"
+build = "build/cca_top_eco"
+abstracts = "build/abstracts_eco"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# FROZEN LAYOUT
+# The metal-only change on release 1.3's routed top joins spare cells to the
+# read data of the ID register, and repairs what it breaks with spare cells
+# as buffers. Every cell, fill included, keeps its master and place, and the
+# clock tree keeps its cells, places and sinks. The netlist and the logic are
+# left out because a spare that joins the logic adds connections and changes
+# a function, and the metal layers because the touched nets are routed again.
+[frozen]
+start = "build/cca_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "a metal-only change: spare cells join the logic, and only the nets that it touched are routed again"
+
+# ECO TARGETS
+# Set from the change as planned, before its layout (the specification's
+# section "Metal-only ECO").
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 16
 
 [[mode]]
 name = "func"
@@ -34,7 +69,7 @@ lib = { slow = "$abstracts/channelizer_ss.lib", typical = "$abstracts/channelize
 [[macro]]
 name = "detector"
 lef = "$abstracts/detector.lef"
-gds = "build/detector/final.gds"
+gds = "build/detector_eco/final.gds"
 lib = { slow = "$abstracts/detector_ss.lib", typical = "$abstracts/detector_tt.lib", fast = "$abstracts/detector_ff.lib" }
 
 [[macro]]
@@ -67,7 +102,7 @@ reason = "a top chain passes from its PCLK flops to its clk flops through a lock
 [[allow]]
 what = "constant_output"
 names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]"]
-reason = "read data bits 31:24 come from the ID register alone, since no other register is wider than 24 bits; these four bits are 0 in the ID 0xCCA70001, so they read 0 at every address"
+reason = "read data bits 31:24 come from the ID register alone, since no other register is wider than 24 bits; these four bits are 0 in the ID 0xCCA70002, so they read 0 at every address"
 
 [[allow]]
 what = "unread_input"
@@ -133,3 +168,9 @@ name = ["scan_*", "bist_mode"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
+# FAULTS
+# The ID's part of the change after release 1.3, undone in the RTL, must fail
+# the top bench.
+[[fault]]
+patch = "tests/faults/id_revision.patch"
+fails = "bench"

@@ -2,12 +2,47 @@ include = "signoff/detector.limits.toml"
 design = "designs/detector.json"
 
 [vars]
-build = "build/detector"
+build = "build/detector_eco"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# FROZEN LAYOUT
+# The metal-only change on release 1.3's routed detector joins spare cells to
+# the logic and routes the nets that it touched, so every cell, fill
+# included, keeps its master and place, and the clock tree keeps its cells,
+# places and sinks. The netlist and the logic are left out because a spare
+# that joins the logic adds connections and changes a function, and the
+# metal layers because the touched nets are routed again.
+[frozen]
+start = "build/detector/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "a metal-only change: spare cells join the logic, and only the nets that it touched are routed again"
+
+# ECO TARGETS
+# Set from the change as planned, before its layout (the specification's
+# section "Metal-only ECO").
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10
 
 [[mode]]
 name = "func"
@@ -66,9 +101,20 @@ name = ["scan_*"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
+# DETECTOR SIMULATION
+# The detector's own bench at its ports, whose cases reach what the top's
+# ports can't: frames before the first configuration and dropped cycles.
+# It counts for coverage and mutants beside the top bench.
+[[extra_bench]]
+top = "detector_tb"
+files = ["rtl/clock_gate.sv", "rtl/channel_state.sv", "rtl/detector_config.sv", "rtl/energy_detect.sv",
+  "rtl/metric_align.sv", "rtl/pipelined_square.sv", "rtl/packet_detect.sv", "rtl/detector.sv",
+  "tb/detector_verdict.sv", "tb/detector_tb.sv"]
+
 # FAULTS
-# Each undoes one change of the functional ECO after release 1.1 in the RTL,
-# and the bench must catch it.
+# The first two undo the functional change after release 1.1, and the third
+# undoes the detector's part of the change after release 1.3. The benches
+# must catch each.
 [[fault]]
 patch = "tests/faults/no_hangover.patch"
 fails = "bench"
@@ -76,3 +122,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/primary_punctured.patch"
 fails = "bench"
+
+# The top's ports can't show this change, since the top configures the
+# detector before its first metric, so the detector simulation must catch it.
+[[fault]]
+patch = "tests/faults/state_before_configuration.patch"
+command = "make detector-sim"
+says = "DETECTOR SIM FAIL"
