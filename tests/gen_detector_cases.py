@@ -121,9 +121,9 @@ class Timeline:
     def wait(self, cycles):
         self.now += cycles
 
-    # Every input, rst_n too, has one register stage in the partition, and
-    # whether a strobe in the first cycle with rst_n high is taken is not
-    # specified. Nothing is driven in that cycle.
+    # Every input, rst_n too, has one register stage in the partition, so a
+    # strobe with rst_n low or in the first cycle with it high is ignored.
+    # A case goes on from the second cycle.
     def reset(self, length, edge=None):
         """rst_n low for length cycles from edge, or from now, in which case the case goes on after it."""
         low = self.now if edge is None else edge
@@ -182,12 +182,31 @@ class Timeline:
             result.append((high + 1, following))
         return result
 
+    # The model refuses chains out of step before the first configuration.
+    # There the applied mask is 0, so chain 0 alone counts the frames and no
+    # chain is checked or summed. Those frames write nothing, so each of
+    # their cycles goes to the model as chain 0's entry on every chain, and
+    # a cycle without chain 0 is left out.
     def model_inputs(self, first, end):
         inside = sorted(edge for edge in self.events if edge >= first and (end is None or edge < end))
-        cycle_edges = [edge for edge in inside if any(self.events[edge]["chains"])]
-        cycles = [self.events[edge]["chains"] for edge in cycle_edges]
+        taken = [edge for edge in inside if self.events[edge]["configuration"]]
+        configured = False
+        position = 0
+        cycle_edges = []
+        cycles = []
+        for edge in inside:
+            chains = self.events[edge]["chains"]
+            if not configured and position == 0 and taken and edge >= taken[0] + APPLY_LEAD:
+                configured = True
+            if configured and any(chains):
+                cycle_edges.append(edge)
+                cycles.append(chains)
+            elif not configured and chains[0] is not None:
+                cycle_edges.append(edge)
+                cycles.append([chains[0]] * CHAINS)
+                position = (position + 1) % SLOTS
         configurations = [(bisect_left(cycle_edges, edge + APPLY_LEAD), self.events[edge]["configuration"])
-                          for edge in inside if self.events[edge]["configuration"]]
+                          for edge in taken]
         return cycle_edges, cycles, configurations
 
     def compute(self):
@@ -252,9 +271,6 @@ class Timeline:
         low_edges = set()
         for low, high in self.resets:
             low_edges.update(range(low, high))
-            event = self.events.get(high)
-            assert not any(event["chains"]) and event["configuration"] is None, \
-                f"{self.name}: something is driven in the first cycle after the reset at {low}"
         for a, b in zip(edges, edges[1:]):
             assert (a in low_edges) == (b - 1 in low_edges), f"{self.name}: rst_n changes inside the idle cycles after {a}"
         for c in range(CHAINS):
@@ -753,6 +769,208 @@ def core_reset_unconfigured():
     return t
 
 
+# A transfer that reaches the ports late in the gap before frame k, after an
+# unconfigured frame k-1, is applied while k-1's last slots are still in the
+# 12-cycle packet-detect pipeline. Their state writes land after it and must
+# still write nothing. Each trial follows its own core reset, with every
+# subchannel loud in the unconfigured frames, and drops two of the slots 12
+# to 15 in the first configured frame. Those read the reset's bits there and,
+# quiet in the next frame, take no hangover into it. Trials give the
+# transfer's cycle from the next frame's first metric and the gap before it.
+def preconfig_tail():
+    t = Timeline("preconfig_tail", seed=15)
+    trials = [(-2, 0, (12, 15)), (-3, 0, (13, 14)), (-4, 0, (14, 15)), (-1, 0, (13, 15)), (-2, 2, (14, 15))]
+    loud = {s: "loud" for s in range(SLOTS)}
+    checks = []
+    for n, (offset, gap, slots) in enumerate(trials):
+        if n:
+            t.wait(20)
+            t.reset(2)
+        config = configuration(pifs_frames=2, primary=(5 * n) % 8)
+        dropped = [model.SUBCHANNEL_OF_SLOT[slot] for slot in slots]
+        t.wait(2)
+        starts = [t.frame(frame_values(t.random, loud), pause={15: gap})[0]]
+        t.configure(config, t.now + offset)
+        first = 1 if offset <= -APPLY_LEAD else 2
+        if first == 2:
+            starts.append(t.frame(frame_values(t.random, loud))[0])
+        starts.append(t.frame(frame_values(t.random, {s: "packet" for s in dropped}))[0])
+        starts.append(t.frame(frame_values(t.random, {s: "quiet" for s in dropped}))[0])
+        t.drop(starts[first] + SPACING * slots[0], chain=n % CHAINS)
+        t.drop(starts[first] + SPACING * slots[1], chain=(n + 1) % CHAINS, subchannel=dropped[0])
+        checks.append((n, first, starts[first], dropped))
+    t.write()
+
+    for segment, first, start, dropped in checks:
+        assert start in t.applied
+        assert [m for _, _, m, n in t.words if n == segment] == [first, first + 1]
+        for s in dropped:
+            assert [bit(t, first, name, s, segment) for name in ("pd", "ed", "puncture")] == [0, 0, 0]
+            assert bit(t, first + 1, "pd", s, segment) == 0
+    return t
+
+
+# The first word after a core reset is that of the first configured frame,
+# numbered from frame 0. Four parts, each after its own core reset: a
+# transfer one cycle after frame 1's last metric, one in the middle of frame
+# 1, one two cycles before frame 0's first metric and one a cycle later. W is
+# loud throughout and dropped in the first configured frame, where it keeps
+# the reset's bits.
+def first_word():
+    w = 12
+    t = Timeline("first_word", seed=16)
+    base = configuration(pifs_frames=2, primary=6)
+    loud = {w: "loud"}
+    expected = []
+    parts = [(1, 15, 1, 2), (1, 7, 1, 2), (0, 0, 2, 0), (0, 0, 1, 1)]
+    for n, (frame, slot, lead, first) in enumerate(parts):
+        if n:
+            t.wait(20)
+            t.reset(2)
+        if frame == 0:
+            t.configure(changed(base, primary=n), t.now + 2 - lead)
+        t.wait(2)
+        starts = []
+        for m in range(4):
+            edges = t.frame(frame_values(t.random, loud))
+            starts.append(edges[0])
+            if m == frame and frame == 1:
+                t.configure(changed(base, primary=n), edges[slot] + lead)
+        t.drop(starts[first] + SPACING * slot_of(w), chain=n)
+        expected += [(m, n) for m in range(first, 4)]
+    t.write()
+
+    assert [(m, n) for _, _, m, n in t.words] == expected
+    for n, (_, _, _, first) in enumerate(parts):
+        assert [bit(t, first, name, w, n) for name in ("ed", "puncture")] == [0, 0]
+        assert bit(t, first + 1, "ed", w, n) == 1
+    return t
+
+
+# A subchannel dropped in the first frame of a configuration shows the bits
+# that the earlier configuration wrote, and the primary mask is applied to
+# the word with the frame's primary. Under A (primary 9) X and Y are loud and
+# energy-detect busy. B has an energy threshold that no sum reaches and makes
+# X the primary. X is dropped in B's first frame: its ed bit stays set, bit
+# 32 + X reads 0 and bit 48 shows X busy. After a second spell of A, Y, the
+# old primary, is dropped in B's first frame, and its stored puncturing bit,
+# masked in every word of A, shows in bit 32 + Y.
+def first_frame_kept_bits():
+    x, y = 3, 9
+    t = Timeline("first_frame_kept_bits", seed=17)
+    a = configuration(pifs_frames=2, primary=y)
+    b = changed(a, ed_threshold=(1 << 22) - 1, primary=x)
+    loud = {x: "loud", y: "loud"}
+    t.configure(a)
+    t.wait(3)
+    starts = t.frames(4, kinds={m: loud for m in range(4)})
+    t.configure(b, t.now - APPLY_LEAD)
+    starts += t.frames(2, kinds={m: loud for m in range(2)})
+    t.configure(a, t.now - APPLY_LEAD)
+    starts += t.frames(3, kinds={m: loud for m in range(3)})
+    t.configure(b, t.now - APPLY_LEAD)
+    starts += t.frames(2, kinds={m: loud for m in range(2)})
+    t.drop(starts[4] + SPACING * slot_of(x), chain=1)
+    t.drop(starts[9] + SPACING * slot_of(y), chain=2, subchannel=x)
+    t.write()
+
+    assert t.applied == [starts[0], starts[4], starts[6], starts[9]]
+    assert [bit(t, m, "ed", x) for m in (3, 4, 5)] == [1, 1, 0]
+    assert bit(t, 4, "puncture", x) == 0 and fields(t, 4)["primary20"] == 1
+    assert [bit(t, m, "puncture", y) for m in (8, 9)] == [0, 1]
+    assert [bit(t, m, "ed", y) for m in (8, 9, 10)] == [1, 1, 0]
+    assert fields(t, 9)["primary20"] == 0
+    return t
+
+
+# A transfer or metric strobe with rst_n low or in the first cycle with it
+# high is ignored, and an ignored transfer is lost. The case's own reset
+# has transfers and strobes in both kinds of cycle, so no word comes until
+# a transfer in frame 2. After a reset of three cycles only the first cycle
+# with rst_n high has a transfer and a stray slot-0 strobe, so frame 0 still
+# starts three cycles later and words wait for the transfer in frame 1. The
+# transfer in the second cycle after the last reset applies from frame 0.
+def cfg_at_reset_edge():
+    t = Timeline("cfg_at_reset_edge", seed=18)
+    base = configuration(pifs_frames=3, primary=2)
+    stray = [(model.SUBCHANNEL_OF_SLOT[0],) + chain for chain in chain_values(t.random, "loud")]
+    low, high = t.resets[0]
+    t.configure(changed(base, primary=14), low + 1)
+    t.configure(changed(base, primary=15), high - 1)
+    ignored = [t.configure(changed(base, primary=13), high)]
+    t.at(high - 3)["chains"] = list(stray)
+    t.at(high)["chains"] = list(stray)
+    t.wait(2)
+    t.frames(2)
+    edges = t.frame(frame_values(t.random, {}))
+    t.configure(base, edges[9] + 1)
+    t.frames(2)
+
+    t.wait(20)
+    high = t.reset(3)
+    ignored.append(t.configure(changed(base, primary=11), high))
+    t.at(high)["chains"] = list(stray)
+    t.wait(2)
+    edges = t.frame(frame_values(t.random, {}))
+    edges += t.frame(frame_values(t.random, {}))
+    t.configure(changed(base, primary=10), edges[20] + 1)
+    t.frames(2)
+
+    t.wait(20)
+    high = t.reset(2)
+    t.configure(changed(base, primary=7))
+    t.wait(2)
+    t.frames(2)
+    t.write()
+
+    assert [(m, n) for _, _, m, n in t.words] == [(3, 0), (4, 0), (2, 1), (3, 1), (0, 2), (1, 2)]
+    assert all(t.moved(edge, edge + 1) != t.words for edge in ignored)
+    return t
+
+
+# Before the first configuration the applied mask is 0: chain 0 counts the
+# frames, no chain is checked and align_error stays low. In frame 0
+# chains 1 to 3 miss strobes, give other subchannels or other values, in
+# frame 1 they strobe alone a cycle after chain 0, and a pause in frame 2
+# holds strobes of chains 1 to 3 without chain 0. The transfer in frame 2
+# applies from frame 3, where V is dropped and keeps the reset's bits. The
+# 4 us interval counts from frame 0, so W, loud in frame 79 alone, reads
+# energy-detect busy from frame 80 on the completed energy.
+def preconfig_state():
+    v, w = 5, 10
+    t = Timeline("preconfig_state", seed=19)
+    t.wait(2)
+    edges = t.frame(frame_values(t.random, {}))
+    for slot, edge in enumerate(edges):
+        chains = t.events[edge]["chains"]
+        chains[1 + slot % 3] = None
+        other = 1 + (slot + 1) % 3
+        chains[other] = ((chains[other][0] + 1 + slot % 15) % SLOTS,) + chains[other][1:]
+        last = 1 + (slot + 2) % 3
+        chains[last] = (chains[last][0],) + unused_chain(t.random)[1:]
+    edges = t.frame(frame_values(t.random, {}), pause={15: 1})
+    for edge in edges:
+        chains = t.events[edge]["chains"]
+        t.at(edge + 1)["chains"][1:] = chains[1:]
+        chains[1:] = [None] * 3
+    edges = t.frame(frame_values(t.random, {}), pause={5: 9})
+    for k in range(1, 4):
+        t.at(edges[5] + SPACING * k)["chains"][1:] = [(k,) + unused_chain(t.random)[1:]] * 3
+    t.configure(configuration(pifs_frames=2, primary=1), edges[10] + 1)
+    kinds = {m: {s: "quiet" for s in range(SLOTS)} for m in range(3, 82)}
+    kinds[3][v] = "loud"
+    kinds[79] = {s: "loud" if s == w else "quiet" for s in range(SLOTS)}
+    starts = [None] * 3 + [t.frame(frame_values(t.random, kinds[m]))[0] for m in range(3, 82)]
+    t.drop(starts[3] + SPACING * slot_of(v), chain=3)
+    t.write()
+
+    assert t.applied == [starts[3]] and t.first_drops == [starts[3] + SPACING * slot_of(v)]
+    assert [m for _, _, m, _ in t.words] == list(range(3, 82))
+    assert [bit(t, 3, name, v) for name in ("pd", "ed", "puncture")] == [0, 0, 0]
+    assert [bit(t, m, "ed", w) for m in (78, 79, 80, 81)] == [0, 1, 1, 1]
+    return t
+
+
 # Values at the edges of every comparison: |C|^2 2^18 equal to the threshold
 # product and one LSB of C below it, P at the floor and one above, E at the
 # energy threshold and one below, and fields at the largest values that
@@ -816,7 +1034,8 @@ def main():
     CASES.mkdir(exist_ok=True)
     cases = [aligned(), dropped_cycles(), first_frame_end_dropped(), first_frame_hangover(), completed_energy(),
              chain_masks(), late_chain(), configuration_timing(), core_reset(), reset_kept(), value_edges(),
-             first_configured_drop(), first_configured_end_dropped(), core_reset_unconfigured()]
+             first_configured_drop(), first_configured_end_dropped(), core_reset_unconfigured(),
+             preconfig_tail(), first_word(), first_frame_kept_bits(), cfg_at_reset_edge(), preconfig_state()]
     (CASES / "detector_cases.txt").write_text(NOTE + "".join(f"{case.name}\n" for case in cases))
 
 
