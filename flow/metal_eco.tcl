@@ -147,7 +147,7 @@ proc pin_point {iterm} {
 
 # The free spare of a kind nearest to the middle of the pins that it will
 # join. A spare is free while its output drives nothing.
-proc nearest_spare {kind iterms} {
+proc nearest_spare {kind iterms {avoid {}}} {
   global used_spares
   set sum_x 0
   set sum_y 0
@@ -160,7 +160,8 @@ proc nearest_spare {kind iterms} {
   set y [expr {$sum_y / [llength $iterms]}]
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp "^spare_\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]] || [$inst getName] in $used_spares} {
+    if {![regexp "^(spare_\[0-9\]+)_${kind}_\[0-9\]+\$" [$inst getName] -> cluster] || [$inst getName] in $used_spares
+        || $cluster in $avoid} {
       continue
     }
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
