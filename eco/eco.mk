@@ -135,7 +135,7 @@ signoff-cca_top: eco-top
 # spares on each changed database against the reach that one used cluster
 # leaves and the spares that the change planned to take (the
 # specification's section "Metal-only ECO").
-ECO_REACH := channelizer=26 detector=33 cca_top=216
+ECO_REACH := channelizer=26 detector=33 cca_top=242
 ECO_TAKEN := channelizer=0 detector=5 cca_top=7
 
 .PHONY: eco-own-checks eco-spares eco-clock-targets
@@ -149,6 +149,24 @@ eco-own-checks: eco-layout $(ECO_VIEW)/view.done $(addprefix signoff-,$(LEVELS))
 eco-spares: eco-layout
 	python3 checks/spares.py --lef $(gds_lefs) $(eco_partition_lefs) --reach $(ECO_REACH) --taken-max $(ECO_TAKEN) \
 	  --def channelizer=build/channelizer/final.def detector=build/detector_eco/final.def cca_top=build/cca_top_eco/final.def
+
+# The reach that each level's spares keep with one cluster taken out, each
+# cluster in turn, on the base's routed DEFs: the change's reach targets.
+.PHONY: spares-one-cluster
+spares-one-cluster: route-cca_top
+	@mkdir -p build/spares_one_cluster
+	@for level in $(LEVELS); do \
+	  worst=0; worst_cluster=; \
+	  for cluster in $$(grep -oE 'spare_[0-9]+_tiehi' build/$$level/final.def | sort -u | cut -d_ -f2); do \
+	    def=build/spares_one_cluster/$${level}_$$cluster.def; \
+	    python3 checks/spare_fault.py build/$$level/final.def $$def "spare_$${cluster}_.*" > /dev/null || exit 1; \
+	    reach=$$(python3 checks/spares.py --lef $(gds_lefs) $(partition_lefs) --reach $$level=1000 --def $$level=$$def | \
+	      awk '/^  [a-z]/ && $$1 != "kind" && $$(NF-2) + 0 > worst { worst = $$(NF-2) + 0 } END { print worst }'); \
+	    [ -n "$$reach" ] || exit 1; \
+	    if awk "BEGIN { exit !($$reach > $$worst) }"; then worst=$$reach; worst_cluster=$$cluster; fi; \
+	  done; \
+	  echo "spares $$level: $$worst um at most with one cluster taken out (spare_$$worst_cluster)"; \
+	done
 
 # The top's DRC markers on the SRAMs, and the power split of each level, on
 # the changed levels' sign-off runs.

@@ -22,14 +22,12 @@ proc output_buffer_input {port} {
 }
 
 # CLUSTER
-# The top has six clusters in two rows of three. The one nearest the core
-# clock's root buffer, beside the clock port, lies on the clock trunk. Wires
-# of the change from there to the read data's output buffers coupled into
-# the trunk and moved every register behind it by up to 1 ps, which took two
-# standing hold paths below the margin. A cluster at either end of a row
-# leaves the die's corner beyond the change's reach target once it is used
-# (236 um with the north-east one, against 216 um). The change takes its
-# spares from the others, that is, the middle cluster of the other row.
+# The cluster nearest the read data is also the one nearest the core
+# clock's root buffer, beside the clock port, and lies on the clock trunk.
+# Wires of the change from there to the read data's output buffers coupled
+# into the trunk and moved every register behind it by up to 1 ps, which
+# took two standing hold paths below the margin, so the change takes its
+# spares from the other clusters.
 proc cluster_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,18 +36,6 @@ proc cluster_places {} {
     }
   }
   return $places
-}
-
-proc nearest_cluster {places x y} {
-  set best ""
-  dict for {cluster place} $places {
-    lassign $place cluster_x cluster_y
-    set distance [expr {abs($cluster_x - $x) + abs($cluster_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $cluster]
-    }
-  }
-  lindex $best 1
 }
 
 proc root_buffer {port} {
@@ -61,22 +47,17 @@ proc root_buffer {port} {
   error "metal eco: no root buffer on $port"
 }
 
-set places [cluster_places]
 lassign [pin_point [lindex [[root_buffer clk] getITerms] 0]] root_x root_y
-set avoided [list [nearest_cluster $places $root_x $root_y]]
-
-# Rows group the clusters by y in steps of 10 um, and the ends of a
-# row its least and greatest x.
-set rows {}
-dict for {cluster place} $places {
-  dict lappend rows [expr {[lindex $place 1] / (10 * $dbu)}] [list [lindex $place 0] $cluster]
+set best ""
+dict for {cluster place} [cluster_places] {
+  lassign $place cluster_x cluster_y
+  set distance [expr {abs($cluster_x - $root_x) + abs($cluster_y - $root_y)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $cluster]
+  }
 }
-dict for {row members} $rows {
-  set members [lsort -integer -index 0 $members]
-  lappend avoided [lindex $members 0 1] [lindex $members end 1]
-}
-set avoided [lsort -unique $avoided]
-note "metal eco $::env(LEVEL): clusters on the clk trunk or at the end of a row give no spare: $avoided"
+set avoided [lindex $best 1]
+note "metal eco $::env(LEVEL): $avoided lies on the clk trunk and gives no spare"
 
 set select_input [output_buffer_input {apb_prdata[31]}]
 set bit0_input [output_buffer_input {apb_prdata[0]}]

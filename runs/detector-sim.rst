@@ -203,7 +203,8 @@ No case disagrees with the RTL. Three points are left to the documents:
   their reset values, gives ``8907090701040`` (ed and puncturing bits of
   subchannel 3, primary 80). The specification states only that Ed and the
   idle counts keep their reset values, so no case drops a subchannel in the
-  first configured frame.
+  first configured frame. Release 1.4 changes the RTL to the model's rule
+  (section "Release 1.4").
 
 The detector simulation is not part of ``make signoff``, and it did not run
 on a netlist.
@@ -234,3 +235,84 @@ configuration's ``arrived`` flag and its applied copy's clock gate
 its reset term), each fails the detector simulation, in 94, 574 and 6 of
 its checks. They still count as survivors in sign-off, whose mutants run
 the top bench alone.
+
+Release 1.4
+-----------
+
+The RTL now leaves every subchannel's state at its reset values in frames
+before the first configuration, as the model does, and the interface
+specification states the rule per frame, with the reset edges and the first
+word. Eight cases were added, three for the change and five that the design
+review's rows V2 to V6 name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it drives
+   * - ``first_configured_drop``
+     - three loud unconfigured frames, a transfer in the middle of the
+       third, two subchannels dropped in the first configured frame
+       (strobe missing, subchannel wrong), no hangover into the next, idle
+       counts from reset against a PIFS of 3
+   * - ``first_configured_end_dropped``
+     - the first configured frame's sixteenth metric dropped, which still
+       ends the frame and issues the word
+   * - ``core_reset_unconfigured``
+     - a two-cycle core reset inside a frame after a configuration, three
+       unconfigured frames, the same values again
+   * - ``preconfig_tail`` (V2)
+     - five trials, each after its own reset, with the transfer 1 to 4
+       cycles ahead of the next frame's first metric, so that the last
+       unconfigured frame's state writes land after the configuration;
+       slot 14 or 15 dropped in the first configured frame
+   * - ``first_word`` (V3)
+     - the first word is word 2, 2, 0 and 1 for transfers after frame 1,
+       in the middle of frame 1, two cycles and one cycle before frame 0
+   * - ``first_frame_kept_bits`` (V5)
+     - a subchannel dropped in the first frame of a new configuration
+       keeps the earlier configuration's bits, the primary mask applied as
+       the word is assembled, and the old primary dropped
+   * - ``cfg_at_reset_edge`` (V6)
+     - transfers and metrics with ``rst_n`` low and in the first cycle with
+       it high are ignored, from the second cycle on they are taken
+   * - ``preconfig_state`` (V4)
+     - before the first configuration, chains 1 to 3 miss strobes, carry
+       wrong subchannels or strobe alone, and ``align_error`` stays low;
+       then 79 configured frames
+
+The model has no rule for unaligned chains before the first configuration,
+so the generator takes those frames' expected values from the interface
+specification's rule: chain 0 alone counts the frames.
+
+The 19 cases hold 8,076 checks and run in 2 s. Each class of fault run
+fails in 19 of 19 cases. On a scratch copy with release 1.3's
+``rtl/channel_state.sv``, six cases fail, every one on the dropped
+subchannels' ed and puncturing bits, which release 1.3 left set::
+
+   DETECTOR SIM FAIL case=first_configured_drop check=word edge 205: word 0 is effef04200000, expected 0fbcf00000000
+   DETECTOR SIM FAIL case=first_configured_end_dropped check=word edge 157: word 0 is effbf00840800, expected 0ff3b00000800
+   DETECTOR SIM FAIL case=core_reset_unconfigured check=word edge 469: word 5 is efeff02080000, expected 0fcf700000000
+   DETECTOR SIM FAIL case=preconfig_tail check=word edge 108: word 0 is ffffecc8b0210, expected ff77ec40b0210
+   DETECTOR SIM FAIL case=first_word check=word edge 156: word 0 is ffffe96f7200a, expected feffe86f7200a
+   DETECTOR SIM FAIL case=preconfig_state check=word edge 214: word 0 is 8fffd00200000, expected 0ffdd00000000
+   DETECTOR SIM FAIL: 12 of 8076 checks failed over 19 cases
+
+``first_frame_kept_bits`` and ``cfg_at_reset_edge`` pass on release 1.3,
+whose rules there did not change. Two more scratch copies of the changed
+RTL show the cases reaching the review's hazards: with the state write
+gated by the live configured flag instead of the one that each metric
+carries (V2), ``preconfig_tail`` fails in all five trials; with the
+configuration's input register left without its reset (V6),
+``cfg_at_reset_edge`` alone fails.
+
+The hangover and idle-count checks of the new cases give the same words on
+release 1.3, whose zero configuration writes pd 0, a hangover of 0 and an
+idle count of 0, the reset values. They hold the model's rule but can't
+show that release's fault.
+
+The detector's sign-off configuration now runs this bench beside the top
+bench for coverage and mutants (``[[extra_bench]]``). A small module bound
+into the bench (``tb/detector_verdict.sv``) gives sign-off its pass line
+once every listed case has run clean. Sign-off's fault that undoes the
+change runs ``make detector-sim``, since the top bench can't see it.
