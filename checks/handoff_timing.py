@@ -35,8 +35,11 @@ def signoff_figures(run, level):
     with open(path) as handle:
         report = json.load(handle)
     # A run on another layout or other constraints would compare nothing.
+    # HANDOFF_DEFS names a level's DEF as its sign-off run read it, where
+    # that is not build/LEVEL/final.def.
+    defs = dict(item.split("=", 1) for item in os.environ.get("HANDOFF_DEFS", "").split())
     inputs = report.get("inputs", {})
-    for name in [f"build/{level}/final.def"] + [f"constraints/{level}_{mode}.sdc" for mode in MODES]:
+    for name in [defs.get(level, f"build/{level}/final.def")] + [f"constraints/{level}_{mode}.sdc" for mode in MODES]:
         if name not in inputs:
             fault(f"{level}: {path} does not list {name} among its inputs")
         elif not os.path.isfile(name) or inputs[name] != digest(name):

@@ -116,7 +116,7 @@ handoff-constraints:
 	mkdir -p $(resolved_dir) $(read_back_dir)
 	start=$$SECONDS; \
 	$(MAKE) --no-print-directory -j $(THREADS) handoff-read-back && \
-	$(PYTHON_EXE) checks/handoff_timing.py '$(HANDOFF_SIGNOFF)' $(read_back_dir) $(resolved_dir)/read_back.txt && \
+	HANDOFF_DEFS='$(HANDOFF_DEFS)' $(PYTHON_EXE) checks/handoff_timing.py '$(HANDOFF_SIGNOFF)' $(read_back_dir) $(resolved_dir)/read_back.txt && \
 	echo "resolved constraints: $$((SECONDS - start)) s"
 
 handoff-read-back: $(foreach name,$(resolved_names),$(read_back_dir)/$(name).log)

@@ -38,6 +38,8 @@ $(ECO_VIEW)/view.done: $(flow_platform)/platform.done $(BASE_DIR)/rtl.done
 	ln -s $(CURDIR)/$(flow_platform) $(ECO_VIEW)/build/platform
 	ln -s $(CURDIR)/$(BASE_DIR) $(ECO_VIEW)/build/base
 	ln -s $(CURDIR)/build/signoff $(ECO_VIEW)/build/signoff
+	ln -s $(CURDIR)/build/detector_eco $(ECO_VIEW)/build/detector_eco
+	ln -s $(CURDIR)/build/cca_top_eco $(ECO_VIEW)/build/cca_top_eco
 	for view in channelizer.lef channelizer_ss.lib channelizer_tt.lib channelizer_ff.lib; do \
 	  ln -sfn $(CURDIR)/build/abstracts/$$view build/abstracts_eco/$$view; \
 	done
@@ -181,8 +183,10 @@ eco-power-split: signoff-cca_top $(ECO_VIEW)/view.done
 # HAND-OFF
 # The views of the changed design, built in the view, into its
 # build/handoff, with the top's own views timed as the changed levels are.
+# The read-back finds each changed level's DEF under the name that its
+# sign-off run read.
 eco-handoff: eco-layout $(ECO_VIEW)/view.done $(eco_top_views)
-	$(MAKE) -C $(ECO_VIEW) handoff
+	$(MAKE) -C $(ECO_VIEW) handoff HANDOFF_DEFS="detector=build/detector_eco/final.def cca_top=build/cca_top_eco/final.def"
 
 # PICTURES
 # Each changed area: the nets that the change routed again over the cells
