@@ -300,9 +300,12 @@ alone. S1 to S8 are its findings.
      - high
      - The limits hold for the released database, every spare free. The
        specification gives the one-cluster-used figures, which a change's
-       own configuration takes as its targets.
-     - ``make spares`` on the release run's DEFs, and ``make spares-fault``
-       (one cluster removed from the detector fails at 23.7 um).
+       own configuration takes as its targets. Measured in release 1.4
+       with each cluster taken out in turn, they are 30.9, 44.5 and
+       241.4 um, and the targets became 33, 45 and 242 um.
+     - ``make spares`` on the release run's DEFs, ``make spares-fault``
+       (one cluster removed from the detector fails at 23.7 um) and ``make
+       spares-one-cluster``.
    * - S2
      - The requirements keep a frozen design's RTL and scripts as they are
        where a change is asked for as an ECO, and release 1.3 merges the ECO

@@ -10,10 +10,36 @@ listed in ``runs/handoff.rst``.
 
 Every figure names the run and commit that made it, as in ``runs/``. Unless
 another is named, the figures come from the release run of 1.3, one ``make
-signoff`` from a fresh clone of a39d270 (``runs/release-1.3.rst``). The
-block is not signed off: the top's whole run ends ``SIGNOFF OPEN`` on one
-tool item of its DRC over the kit's SRAMs, which have no layout. The
-hand-off's parasitics are sign-off's, one file a level and corner.
+signoff`` from a fresh clone of a39d270 (``runs/release-1.3.rst``).
+Release 1.4 changes the detector and the top on the metal layers alone and
+leaves every cell, pin and clock tree of release 1.3 where it stood
+(section "Release 1.4" below), so those figures hold for it where that
+section gives no other. The block is not signed off: the top's whole run
+ends ``SIGNOFF OPEN`` on one tool item of its DRC over the kit's SRAMs,
+which have no layout. The hand-off's parasitics are sign-off's, one file a
+level and corner.
+
+Release 1.4
+-----------
+
+``ID`` reads 0xCCA70002, whose low 16 bits are the RTL revision (0x0001 in
+releases 1.0 to 1.3). At the detector's own ports, frames before the first
+configuration after a core reset now leave every subchannel's state at its
+reset values (interface specification, section "Detector"). The top's
+ports show no difference but ``ID``, since the top configures the detector
+before its first metric.
+
+The change is made with spare cells on release 1.3's routed databases
+(specification, section "Metal-only ECO"): the detector's ``spare_3_mux_0``,
+and the top's ``spare_5_mux_0``, ``spare_5_inv_0`` and ``spare_5_nor2_0``.
+No cell moved, and 5 and 8 nets were routed again. The channelizer is
+release 1.3's. Of the 1,120 spares, 1,116 are left free: 240 in each
+channelizer, 99 in the detector and 57 at the top. Every core point of the
+detector lies within 23.6 um of a free spare of each kind, and every point
+of the top within 236.0 um, the north-east corner now being the farthest
+from a mux, inverter and NOR2 (``make eco-spares`` in the release 1.4 run).
+The hand-off views of the detector and the top (``make eco-handoff``) are
+those of the changed levels.
 
 Outline and pins
 ----------------

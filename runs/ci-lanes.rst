@@ -107,3 +107,42 @@ otherwise idle machine, after the release run had ended. It passed 10 of
 The lanes now end within 111 s of each other. The earlier figures were
 taken on a loaded machine, so the gain of the thread counts alone is not
 separated from the quieter machine here.
+
+Release 1.4
+-----------
+
+``.ci/run`` in a fresh clone of 8d5c55c with an empty ``HOME``, beside the
+release run of the same commit, passed 12 of 12 steps in 1,012 s. The
+detector's functional checks now run the detector simulation beside the
+top bench in their mutants, and its lane holds the detector simulation's
+19 cases with their fault runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - threads
+     - steps (s)
+     - lane (s)
+   * - 1
+     - 2
+     - ``model`` 1, ``function-channelizer`` 1,011
+     - 1,012
+   * - 2
+     - 2
+     - ``detector-sim`` 3, ``detector-sim-fault`` 5,
+       ``function-detector`` 908, ``early-cca_top`` 69
+     - 985
+   * - 3
+     - 5
+     - ``function-cca_top`` 962
+     - 962
+   * - 4
+     - 3
+     - ``place-channelizer`` 25, ``floorplan-check`` 2,
+       ``equivalence-channelizer`` 14, ``early-channelizer`` 298,
+       ``early-detector`` 54
+     - 393
+
+The run stays within the 20-minute aim, with the release run's sign-off
+sharing the machine for all of it.

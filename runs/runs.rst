@@ -508,3 +508,54 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 5,297 on the SRAMs
      - 677.1 (own logic, with 60 spare cells)
      - a39d270
+   * - flow-signoff-gap
+     - all levels
+     - release 1.2 and 1.3 builds, four timings of every endpoint
+     - detector 1.3: +25.1 flow, +33.7 with each input alone, +42.2 on
+       sign-off's parasitics
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a39d270, 4adf087
+   * - metal-eco
+     - detector, cca_top
+     - metal-only ECO on release 1.3's routed levels
+     - detector +42.2 to +42.1, top +191.3 to +191.3 (OpenROAD's extraction)
+     - 0
+     - detector +5.5, top +9.3, unchanged
+     - none reported
+     - 0 router markers
+     - unchanged, 1 and 3 spares used
+     - 8d5c55c
+   * - release-1.4
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - +40.4 (sign-off +46.8)
+     - 0
+     - +5.2 (sign-off +5.0)
+     - none reported
+     - 0
+     - 3,676.2 (with 240 spare cells)
+     - 8d5c55c
+   * - release-1.4
+     - detector (metal-only ECO)
+     - whole sign-off, SIGNOFF PASS
+     - +33.7 (sign-off +42.2)
+     - 0
+     - +5.2 (sign-off +5.6)
+     - none reported
+     - 0
+     - 1,720.2 (1 of 100 spare cells used)
+     - 8d5c55c
+   * - release-1.4
+     - cca_top (metal-only ECO)
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc
+     - +185.7 (sign-off +191.4; flat +42.1)
+     - 0
+     - +10.1 (sign-off +9.3; flat +1.8)
+     - none reported
+     - M4.W.3 5,297 on the SRAMs
+     - 677.1 (own logic, 3 of 60 spare cells used)
+     - 8d5c55c

@@ -11,14 +11,14 @@ cca_top,core_area_um2,85765.9
 cca_top,die_area_um2,85765.9
 cca_top,excepted_endpoints,628
 cca_top,exceptions,21
-cca_top,hold_slack_ns,0.008953
+cca_top,hold_slack_ns,0.008965
 cca_top,max_delays_ns,10.941
 cca_top,period_ns,0.941
 cca_top,power_mw,171.237
 cca_top,setup_slack_ns,0.191393
-cca_top,synth_cells,2338
+cca_top,synth_cells,2314
 cca_top,timed_endpoints,7275
-cca_top,wire_length_um,67742.1
+cca_top,wire_length_um,68426.9
 channelizer,bench_bist_cycles,2646
 channelizer,bench_energy_detect_latency_cycles,141
 channelizer,bench_energy_detect_reaction_cycles,513
@@ -50,10 +50,10 @@ detector,core_area_um2,2700.8
 detector,die_area_um2,2700.8
 detector,excepted_endpoints,0
 detector,exceptions,3
-detector,hold_slack_ns,0.005497
+detector,hold_slack_ns,0.005488
 detector,period_ns,0.941
-detector,power_mw,2.23974
-detector,setup_slack_ns,0.042223
-detector,synth_cells,8926
+detector,power_mw,2.23978
+detector,setup_slack_ns,0.042154
+detector,synth_cells,8995
 detector,timed_endpoints,13647
-detector,wire_length_um,53561.3
+detector,wire_length_um,53584.5
