@@ -1,4 +1,4 @@
-set core_period 941
+set core_period 833
 set apb_period 10000
 
 # CLOCKS

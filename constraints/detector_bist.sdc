@@ -1,4 +1,4 @@
-set core_period 941
+set core_period 833
 
 # CLOCK
 create_clock -name clk -period $core_period [get_ports clk]

@@ -18,7 +18,7 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

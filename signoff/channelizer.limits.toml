@@ -10,10 +10,10 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeram_256x64 = 1.2
-macro_mw.fakeram7_256x32 = 0.8
-macro_mw.fakeregfile_64x64 = 0.9
-macro_mw.fakeregfile_32x46 = 0.5
+macro_mw.fakeram_256x64 = 1.356
+macro_mw.fakeram7_256x32 = 0.904
+macro_mw.fakeregfile_64x64 = 1.017
+macro_mw.fakeregfile_32x46 = 0.565
 
 [[timing.clock]]
 name = "clk"
@@ -24,7 +24,7 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[goal]]
