@@ -9,8 +9,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 
 # LAYOUT
 # Layout stages are OpenROAD Tcl run by the router, with a fixed thread count
-# so that a run repeats.
-layout = laypnr -no_splash -exit -threads $(THREADS) $(1)
+# so that a run repeats. Every session takes the timer's setting (TIMER
+# below) before its script.
+layout = laypnr -no_splash -exit -threads $(THREADS) <(echo source $(timer_setup); echo source $(1))
 
 # PICTURES
 # The router draws no pictures, so OpenROAD renders them from the DEF.
@@ -26,11 +27,8 @@ export ABSTRACT_WRITER := tools/abstract_lef.tcl
 
 # TIMER
 # The router's timer by default times the inputs of a gate that share one net
-# as switching together, and sign-off's times each alone. A timed layout
-# session takes that setting before its script, so that scripts shared with
-# the base levels stay as they are.
+# as switching together, and sign-off's times each alone.
 timer_setup := tools/timer.tcl
-timed_layout = laypnr -no_splash -exit -threads $(THREADS) <(echo source $(timer_setup); echo source $(1))
 
 # ECO
 # The router's hold repair also pads ends that meet the margin narrowly, and

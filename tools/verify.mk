@@ -164,3 +164,51 @@ detector-sim-fault: detector-sim
 	  fi; \
 	done; \
 	exit $$failed
+
+# LATENCY AT 1.2 GHZ
+# The top bench paces its 320 Msps case at 1.0625 GHz, 3.32 cycles a
+# sample. Copies of it pace that case at 1.2 GHz, 3.75 cycles, once as
+# written and once with the last chain two cycles late, which the aligner
+# waits for. Each run must pass and its worst latency lie within the limit.
+LATENCY_LIMIT ?= 160
+latency_dir := $(VERIFY_DIR)/latency
+latency_variants := plain lagged
+latency_rtl = $(call rtl_order,$(RTL))
+# The bench's delays are in nanoseconds, and the cell models, which set
+# their own time scale, come after it.
+latency_simulate = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --timescale 1ns/1ps
+
+.PHONY: latency-1200 latency-1200-fault
+latency-1200: $(RTL) $(verify_sram_models) tb/cca_tb.sv tests/latency/pace_1200.py
+	@start=$$SECONDS; \
+	rm -rf $(latency_dir) && mkdir -p $(latency_dir) && \
+	$(cell_models) --cell $(call rtl_cells,$(RTL)) --verilog $(latency_dir)/cells.v && \
+	python3 tests/latency/pace_1200.py tb/cca_tb.sv $(latency_dir)/plain.sv && \
+	python3 tests/latency/pace_1200.py tb/cca_tb.sv $(latency_dir)/lagged.sv --lag 3 2 || exit 1; \
+	failed=0; \
+	for variant in $(latency_variants); do \
+	  log=$(latency_dir)/$$variant.log; \
+	  $(latency_simulate) $(latency_rtl) $(verify_sram_models) $(latency_dir)/$$variant.sv $(latency_dir)/cells.v \
+	    --top cca_tb +test=msps320 +period_ns=0.833 > $$log 2>&1; \
+	  status=$$?; \
+	  cycles=$$(sed -n 's/^FIGURE latency_cycles \([0-9]*\)$$/\1/p' $$log); \
+	  interval=$$(sed -n 's/^FIGURE sample_interval_cycles \([0-9.]*\)$$/\1/p' $$log); \
+	  if [ $$status -ne 0 ] || [ -z "$$cycles" ] || [ "$$interval" != 3.75 ] || ! grep -q "^BENCH PASS" $$log; then \
+	    echo "FAIL latency $$variant: the run did not pass with a latency figure at 3.75 cycles a sample, log $$log"; \
+	    failed=1; \
+	  elif [ $$cycles -gt $(LATENCY_LIMIT) ]; then \
+	    echo "FAIL latency $$variant: $$cycles cycles at 1.2 GHz, $(LATENCY_LIMIT) at most"; \
+	    failed=1; \
+	  else \
+	    echo "PASS latency $$variant: $$cycles cycles at 1.2 GHz, $(LATENCY_LIMIT) at most"; \
+	  fi; \
+	done; \
+	echo "latency-1200: $$((SECONDS - start)) s, logs in $(latency_dir)"; \
+	exit $$failed
+
+# The same runs against a limit of 150 cycles must fail.
+latency-1200-fault:
+	@if $(MAKE) --no-print-directory latency-1200 LATENCY_LIMIT=150 VERIFY_DIR=$(VERIFY_DIR)/latency_fault; then \
+	  echo "latency-1200-fault: the check passed a limit of 150 cycles"; exit 1; \
+	fi; \
+	echo "latency-1200-fault: the check failed a limit of 150 cycles, as it must"
