@@ -80,7 +80,7 @@ $(flow_platform)/lib/NLDM/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mv $@.part $@
 
 layout_env = LEVEL=$* MODE=$(1) BUILD_DIR=build/$* SDC=$(SDC_DIR)/$*_$(1).sdc PLATFORM_DIR=$(flow_platform)
-level_views = flow/views.tcl flow/%.tcl $(flow_platform)/platform.done
+level_views = flow/views.tcl flow/%.tcl $(flow_platform)/platform.done $(timer_setup)
 abstracts = $(foreach p,$(PARTITIONS),build/abstracts/$(p).lef build/abstracts/$(p)_ss.lib)
 
 .PHONY: synth floorplan place abstracts images route
@@ -100,29 +100,11 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: build/abstracts/%.lef build/ab
 .PHONY: $(addprefix route-,$(LEVELS))
 $(addprefix route-,$(LEVELS)): route-%: build/%/final.gds build/%/final_timing.rpt
 
-# BASE RTL
-# The levels are built from the RTL of release 1.3, on whose routed layouts
-# the metal-only change is made (eco/eco.mk). That RTL is the tree's with the
-# change undone by the two fault patches of sign-off, each of which undoes
-# one part of it.
-BASE_DIR := build/base
-BASE_PATCHES := tests/faults/state_before_configuration.patch tests/faults/id_revision.patch
-BASE_RTL := $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL))
-
-$(BASE_DIR)/rtl.done: $(RTL) $(BASE_PATCHES)
-	rm -rf $(BASE_DIR)/rtl
-	mkdir -p $(BASE_DIR)
-	cp -r rtl $(BASE_DIR)/
-	for patch in $(BASE_PATCHES); do patch -d $(BASE_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	touch $@
-
-$(BASE_RTL): $(BASE_DIR)/rtl.done ;
-
 # SYNTHESIS
 # The top is synthesized with its partitions as black boxes, and is bound to
 # their abstracts in layout. It alone has the APB reset beside the core's.
-build/%/synth.v: $(BASE_RTL) $(SDC) tools/synth.tcl $(make_files)
-	$(call stage,$(call synthesize,$*,build/$*,$(BASE_RTL),$(SDC_DIR)/$*_func.sdc,$(if $(filter cca_top,$*),$(PARTITIONS)),rst_n $(if $(filter cca_top,$*),presetn)))
+build/%/synth.v: $(RTL) $(SDC) tools/synth.tcl $(make_files)
+	$(call stage,$(call synthesize,$*,build/$*,$(RTL),$(SDC_DIR)/$*_func.sdc,$(if $(filter cca_top,$*),$(PARTITIONS)),rst_n $(if $(filter cca_top,$*),presetn)))
 
 # FLOORPLAN
 # Outline, macros, pins, taps, power grid and the swap to scan flops.
@@ -199,7 +181,7 @@ build/%/route.odb: build/%/global_route.odb flow/route.tcl $(level_views) $(make
 # Setup and hold repair on the extracted wires of the routed database, then
 # an incremental route of what it changed. With nothing to fix the database
 # goes on unchanged.
-build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
+build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" $(call layout,flow/eco.tcl))
 
 build/%/eco.rpt build/%/eco.def: build/%/eco.odb ;
@@ -213,7 +195,7 @@ build/%/final.def build/%/final.v: build/%/final.odb ;
 
 # ROUTED TIMING
 # Extracted parasitics, and the worst paths of every mode at both corners.
-build/%/final_timing.rpt: build/%/final.odb flow/final_timing.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
+build/%/final_timing.rpt: build/%/final.odb flow/final_timing.tcl flow/extract.tcl flow/corners.tcl $(SDC) $(level_views) $(make_files)
 	$(call stage,$(call layout_env,func) REPORT=$@ $(call layout,flow/final_timing.tcl))
 
 build/%/final.spef: build/%/final_timing.rpt ;
@@ -260,4 +242,3 @@ build/cca_top/final.gds: build/%/final.gds: build/%/final.odb flow/gds.py $(part
 	$(call stage,GDS_DEF=build/$*/final.def GDS_OUT=$@ GDS_LEFS="$(gds_lefs) $(partition_lefs)" \
 	  GDS_CELLS="$(gds_cells) $(partition_gds)" GDS_ALLOW_EMPTY="fake.*" klayout -zz -r flow/gds.py,build/$*/gds.log)
 
-include eco/eco.mk

@@ -3,7 +3,7 @@
 # and the channelizer's flow with the checks on its results. Every step runs,
 # whatever failed before it, and ci fails if any step did.
 CI_LANE_1 := model function-channelizer
-CI_LANE_2 := detector-sim detector-sim-fault function-detector early-cca_top
+CI_LANE_2 := detector-sim detector-sim-fault latency function-detector early-cca_top
 CI_LANE_3 := function-cca_top
 CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector
 CI_LANES := 1 2 3 4
@@ -65,6 +65,12 @@ ci-detector-sim:
 ci-detector-sim-fault:
 	$(MAKE) --no-print-directory detector-sim-fault VERIFY_THREADS=$(THREADS)
 
+# LATENCY
+# The top bench's 320 Msps case paced at 1.2 GHz, with and without chain
+# skew.
+ci-latency:
+	$(MAKE) --no-print-directory latency-1200 VERIFY_THREADS=$(THREADS)
+
 # CHANNELIZER FLOW
 # Placement ends with the flow's own checks: unconstrained endpoints,
 # unmatched constraints, illegal macros and open supplies.
@@ -109,6 +115,24 @@ spare_lefs = $(gds_lefs) $(if $(filter cca_top,$(SPARE_LEVELS)),$(partition_lefs
 .PHONY: spares spares-fault
 spares:
 	python3 checks/spares.py --lef $(spare_lefs) --def $(foreach l,$(SPARE_LEVELS),$(l)=build/$(l)/final.def)
+
+# The reach that each level's spares keep with one cluster taken out, each
+# cluster in turn, on the routed DEFs: the reach that a first change leaves.
+.PHONY: spares-one-cluster
+spares-one-cluster: route-cca_top
+	@mkdir -p build/spares_one_cluster
+	@for level in $(LEVELS); do \
+	  worst=0; worst_cluster=; \
+	  for cluster in $$(grep -oE 'spare_[0-9]+_tiehi' build/$$level/final.def | sort -u | cut -d_ -f2); do \
+	    def=build/spares_one_cluster/$${level}_$$cluster.def; \
+	    python3 checks/spare_fault.py build/$$level/final.def $$def "spare_$${cluster}_.*" > /dev/null || exit 1; \
+	    reach=$$(python3 checks/spares.py --lef $(gds_lefs) $(partition_lefs) --reach $$level=1000 --def $$level=$$def | \
+	      awk '/^  [a-z]/ && $$1 != "kind" && $$(NF-2) + 0 > worst { worst = $$(NF-2) + 0 } END { print worst }'); \
+	    [ -n "$$reach" ] || exit 1; \
+	    if awk "BEGIN { exit !($$reach > $$worst) }"; then worst=$$reach; worst_cluster=$$cluster; fi; \
+	  done; \
+	  echo "spares $$level: $$worst um at most with one cluster taken out (spare_$$worst_cluster)"; \
+	done
 
 # The detector's DEF without one cluster must fail on the reach of every
 # kind, and without its muxes on a missing kind.

@@ -55,7 +55,7 @@ def main():
         clk = registers(figures, "clk", level)
         judge(f"{level} clk insertion", f"{clk['mean']:.1f} ps", f"at most {insertion:.0f} ps",
               clk["mean"] <= insertion)
-        judge(f"{level} clk skew", f"{clk['skew']:.1f} ps", "at most 30 ps", clk["skew"] <= 30.0)
+        judge(f"{level} clk skew", f"{clk['skew']:.1f} ps", "at most 26 ps", clk["skew"] <= 26.0)
 
     clk = registers(channelizer, "clk", "channelizer")
     if "clk" not in channelizer["srams"]:
@@ -70,7 +70,7 @@ def main():
     top_pclk = registers(top, "pclk", "top")
     judge("top clk insertion, top registers", f"{top_clk['mean']:.1f} ps", "at most 450 ps",
           top_clk["mean"] <= 450.0)
-    judge("top clk skew, top registers", f"{top_clk['skew']:.1f} ps", "at most 40 ps", top_clk["skew"] <= 40.0)
+    judge("top clk skew, top registers", f"{top_clk['skew']:.1f} ps", "at most 35 ps", top_clk["skew"] <= 35.0)
     expected = {f"u_channelizer{i}": channelizer for i in range(4)}
     expected["u_detector"] = detector
     for instance, figures in expected.items():

@@ -4,9 +4,7 @@
 # writes to build/signoff/LEVEL, where the top's levels check finds the
 # partitions' verdicts. Run it as make -k signoff to see every failure.
 .PHONY: signoff own-checks handoff sram-markers clock-targets power-split release-power-split $(addprefix signoff-,$(LEVELS))
-# The detector's and the top's runs judge the metal-only change on release
-# 1.3's layouts (eco/eco.mk), and so do the project's own checks.
-signoff: $(addprefix signoff-,$(LEVELS)) eco-own-checks eco-sram-markers eco-power-split
+signoff: $(addprefix signoff-,$(LEVELS)) own-checks sram-markers release-power-split
 
 # Each run records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
@@ -24,6 +22,7 @@ own-checks: route-cca_top
 	$(MAKE) flat-timing targets TOP_STAGE=final
 	$(MAKE) clock-targets
 	$(MAKE) spares
+	$(MAKE) latency-1200
 
 # CLOCK TARGETS
 # The insertion delay, skew, SRAM lead and test clock balance of the

@@ -9,7 +9,7 @@ set top_register_budget [expr {($core_period * 60 + 99) / 100}]
 # output is held for the hold budget after the mean clock arrival, and each
 # input takes that as the earliest change of its data, so that a crossing
 # between levels is repaired once, at the top, which times it whole.
-set hold_budget 15
+set hold_budget 13
 
 # METRICS FROM THE CHANNELIZERS
 set metric_inputs [get_ports {metric0_* metric1_* metric2_* metric3_*}]

@@ -6,6 +6,13 @@ set utilization 0.53
 set aspect_ratio 2.5
 set signal_layers M2-M6
 
+# The outline stays the one that the utilization target gave at RTL freeze,
+# which the die-area limit and the chip's floorplan hold. The faster grade
+# synthesizes to more cell area inside it.
+proc floorplan_outline {} {
+  return {65.34 164.16}
+}
+
 # HOLD MARGIN
 # Hold repair aims this far above zero at every stage. Sign-off read the
 # routed hold up to 0.8 ps below the flow's, and flat timing reads the same
@@ -80,6 +87,23 @@ set spare_cluster {
 }
 
 # CLOCK TREE
+# With the builder's own leaf clusters the tree took seven levels, and the
+# registers arrived at 264 to 277 ps on average, over the specification's
+# 260 ps. Leaf clusters of up to 32 registers within 40 um take one level
+# out (247 ps).
+set tree_max_skew 25
+set tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
+
+# On the routed wires the free leaves near the clock pin arrive up to 18 ps
+# ahead of the registers' mean, and the leaves behind the clock gates up to
+# 14 ps after it, where the specification allows a spread of 26 ps. Each
+# leaf of clk whose registers arrive earlier than this before the mean gets
+# delay buffers of this cell ahead of it. One buffer adds about 18 ps, so a
+# delayed leaf lands no later than the gated ones. (ps)
+set leaf_clock clk
+set leaf_spread 4
+set leaf_delay_cell BUFx2_ASAP7_75t_L
+
 # SRAM clock pins arrive this far ahead of the registers at the slow corner,
 # the SRAMs' own hold time, from a buffer of one of these sizes.
 set sram_clock_lead 50

@@ -56,12 +56,16 @@ foreach macro $macro_clocks {
 
 # TREE
 # Clock wires are estimated on M5, where the trunks run, not at the
-# platform's average over all layers.
+# platform's average over all layers. The level sets the skew that the
+# tree builder aims at, and may add options of its own.
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-M6
+if {![info exists tree_options]} {
+  set tree_options {}
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 25 -apply_ndr none
+  -max_skew $tree_max_skew -apply_ndr none {*}$tree_options
 
 set db [ord::get_db]
 foreach macro $macro_clocks {

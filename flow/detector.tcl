@@ -21,6 +21,9 @@ proc floorplan_outline {} {
 # rounding and for what changes between builds.
 set hold_margin 5
 
+# CLOCK TREE
+set tree_max_skew 25
+
 # PLACEMENT
 set place_density 0.68
 set scan_chains 4

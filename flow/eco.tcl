@@ -17,12 +17,15 @@ proc note {line} {
 }
 
 # PARASITICS
-# The kit has one set of extraction rules, as at the routed timing.
-define_process_corner -ext_model_index 0 X
+# The router's own extraction reads about a tenth more wire capacitance
+# than sign-off's. OpenROAD extracts the DEF as sign-off does, so every
+# repair here is judged on sign-off's parasitics.
 proc extract_routed {spef} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  global build partitions platform
+  write_def $build/eco_extract.def
+  set lefs [lmap partition $partitions {string cat build/abstracts/$partition.lef}]
+  exec env EXTRACT_DEF=$build/eco_extract.def EXTRACT_LEFS=$lefs EXTRACT_SPEF=$spef PLATFORM_DIR=$platform \
+    openroad -no_splash -exit flow/extract.tcl > $build/eco_extract.log 2>@ stderr
   read_spef $spef
 }
 
@@ -38,7 +41,7 @@ proc scene_slacks {} {
 
 extract_routed $build/eco_routed.spef
 set before [scene_slacks]
-note "eco $::env(LEVEL): parasitics extracted from the routed database with $platform/rcx_patterns.rules"
+note "eco $::env(LEVEL): parasitics extracted from the routed DEF by OpenROAD with $platform/rcx_patterns.rules"
 report_scenes "eco before"
 
 # WHAT TO FIX
@@ -74,8 +77,10 @@ proc slack_table {before after} {
 }
 
 # NOTHING TO FIX
-# The routed database and its DEF go on as copies, byte for byte.
-if {[llength $setup_scenes] == 0 && [llength $hold_scenes] == 0 && [lsort -unique $electrical] eq "0"} {
+# The routed database and its DEF go on as copies, byte for byte, unless the
+# level evens out its clock leaves here.
+if {[llength $setup_scenes] == 0 && [llength $hold_scenes] == 0 && [lsort -unique $electrical] eq "0" &&
+    ![info exists leaf_spread]} {
   note "eco $::env(LEVEL): nothing to fix, the routed database goes on unchanged"
   slack_table $before $before
   close $report
@@ -127,7 +132,7 @@ if {[info exists leaf_spread]} {
   set leaf_registers {}
   set leaves {}
   foreach pin [all_registers -clock $leaf_clock -clock_pins -edge_triggered] {
-    if {[get_property [get_property $pin instance] is_macro]} {
+    if {[get_property [get_property $pin instance] is_macro] || [[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
       continue
     }
     lappend leaf_registers $pin
@@ -142,6 +147,7 @@ if {[info exists leaf_spread]} {
   note [format "eco %s: %d leaves of %s, their registers' means %.1f to %.1f ps, all registers at %.1f ps" \
     $::env(LEVEL) [dict size $leaves] $leaf_clock [lindex $leaf_means 0] [lindex $leaf_means end] $leaf_mean]
   set dbu [$block getDbUnitsPerMicron]
+  set leaf_delays 0
   dict for {name pins} $leaves {
     set leaf_before [mean_arrival $pins]
     set leaf_inst [$block findInst $name]
@@ -152,6 +158,7 @@ if {[info exists leaf_spread]} {
         -net_name clock_leaf_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr delays
     }
+    incr leaf_delays $delays
     if {$delays > 0} {
       note [format "eco %s: leaf %s of %d registers at %.1f ps, %d delay buffers bring them to %.1f ps" $::env(LEVEL) \
         $name [llength $pins] $leaf_before $delays [mean_arrival $pins]]
@@ -169,149 +176,252 @@ if {[info exists ::env(ECO_REPAIR_OPTIONS)]} {
 }
 set_global_routing_layer_adjustment M2-M3 $route_adjustment_low
 set_global_routing_layer_adjustment M4-M6 $route_adjustment_high
-global_route -start_incremental
-if {[lsort -unique $electrical] ne "0"} {
-  repair_design
-}
 set repairs {}
 if {[llength $setup_scenes] > 0} {
   lappend repairs -setup
 }
-if {[llength $hold_scenes] > 0} {
+# A delayed leaf takes hold from the paths that it launches, so hold is
+# repaired after it whatever the routed slack was.
+if {[llength $hold_scenes] > 0 || ([info exists leaf_delays] && $leaf_delays > 0)} {
   lappend repairs -hold
 }
-if {[llength $repairs] > 0} {
-  repair_timing {*}$repairs -hold_margin $hold_margin -max_buffer_percent 40 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$options
-}
 
-# CHANGES
-# A cell is new, removed or resized, or only its connections changed. Nets
-# of new, removed and resized cells and every net that gained or lost a pin
-# lose their wires.
-set added {}
-set resized {}
-set removed {}
-set touched_nets {}
-set cells_repaired [cell_state]
-dict for {name state} $cells_repaired {
-  lassign $state master location orient status pins
-  if {![dict exists $cells_before $name]} {
-    lappend added $name
-    foreach {pin net} $pins {
-      dict set touched_nets $net 1
+# TEST CLOCK
+# A level that delays its test clock to the core clock's registers at the
+# clock tree stage did so on placement estimates, which read the core
+# clock's long trunk later than its routed wires. Where the test clock's
+# registers now arrive over half a step after the core's, delay buffers come
+# out again, one step each, and their nets join the repair's.
+set test_clock_removed 0
+if {[info exists test_clock_step]} {
+  set_scene func_slow
+  proc register_mean {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
-    continue
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
   }
-  lassign [dict get $cells_before $name] old_master old_location old_orient old_status old_pins
-  if {$master ne $old_master} {
-    lappend resized $name
-    foreach {pin net} [concat $pins $old_pins] {
-      dict set touched_nets $net 1
-    }
-  } elseif {$pins ne $old_pins} {
-    foreach {pin net} $pins {
-      if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
-        dict set touched_nets $net 1
+  set test_late [expr {[register_mean pclk] - [register_mean clk]}]
+  set delay_buffers [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match pclk_delay* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  set excess [expr {min([llength $delay_buffers], int(round($test_late / $test_clock_step)))}]
+  foreach name [lrange $delay_buffers 0 [expr {$excess - 1}]] {
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in_net
       }
     }
-    foreach {pin net} $old_pins {
-      if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr test_clock_removed
+  }
+  note [format "eco %s: pclk registers %.1f ps after clk registers, %d of %d delay buffers taken out" \
+    $::env(LEVEL) $test_late $test_clock_removed [llength $delay_buffers]]
+}
+
+# The port budgets follow the tree's mean arrival, which delayed leaves and
+# test clock buffers move, so the constraints are read again before the
+# repair.
+if {([info exists leaf_delays] && $leaf_delays > 0) || $test_clock_removed > 0} {
+  read_modes
+}
+
+# ROUNDS
+# New cells are repaired on global-route estimates of their nets, and the
+# routed, extracted result can fall a little short. A round that leaves
+# setup below 0 ps or hold below the margin is followed by another on the
+# extracted wires, three rounds at most.
+set cells_original $cells_before
+set rerouted 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    remove_fillers
+    set cells_before [cell_state]
+  }
+  global_route -start_incremental
+  if {$round == 1 && [lsort -unique $electrical] ne "0"} {
+    repair_design
+  }
+  if {[llength $repairs] > 0} {
+    repair_timing {*}$repairs -hold_margin $hold_margin -max_buffer_percent 40 \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$options
+  }
+
+  # CHANGES
+  # A cell is new, removed or resized, or only its connections changed. Nets
+  # of new, removed and resized cells and every net that gained or lost a pin
+  # lose their wires.
+  set added {}
+  set resized {}
+  set removed {}
+  set touched_nets {}
+  set cells_repaired [cell_state]
+  dict for {name state} $cells_repaired {
+    lassign $state master location orient status pins
+    if {![dict exists $cells_before $name]} {
+      lappend added $name
+      foreach {pin net} $pins {
         dict set touched_nets $net 1
+      }
+      continue
+    }
+    lassign [dict get $cells_before $name] old_master old_location old_orient old_status old_pins
+    if {$master ne $old_master} {
+      lappend resized $name
+      foreach {pin net} [concat $pins $old_pins] {
+        dict set touched_nets $net 1
+      }
+    } elseif {$pins ne $old_pins} {
+      foreach {pin net} $pins {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+          dict set touched_nets $net 1
+        }
+      }
+      foreach {pin net} $old_pins {
+        if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+          dict set touched_nets $net 1
+        }
       }
     }
   }
-}
-dict for {name state} $cells_before {
-  if {![dict exists $cells_repaired $name]} {
-    lappend removed $name
-    foreach {pin net} [lindex $state 4] {
-      dict set touched_nets $net 1
-    }
-  }
-}
-
-# LEGALIZE
-# Cells that the repair left as they stood are locked, so that only new,
-# resized and moved cells find sites, and are free again afterwards.
-set locked {}
-dict for {name state} $cells_repaired {
-  if {![dict exists $cells_before $name] || [lindex $state 0] ne [lindex [dict get $cells_before $name] 0]} {
-    continue
-  }
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getLocation] eq [lindex [dict get $cells_before $name] 1]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved {}
-dict for {name state} [cell_state] {
-  if {[dict exists $cells_before $name]} {
-    lassign [dict get $cells_before $name] old_master old_location old_orient
-    if {[lindex $state 1] ne $old_location || [lindex $state 2] ne $old_orient} {
-      lappend moved $name
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_repaired $name]} {
+      lappend removed $name
       foreach {pin net} [lindex $state 4] {
         dict set touched_nets $net 1
       }
     }
   }
-}
 
-# WIRES
-set rerouted 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
+  # LEGALIZE
+  # Cells that the repair left as they stood are locked, so that only new,
+  # resized and moved cells find sites, and are free again afterwards.
+  set locked {}
+  dict for {name state} $cells_repaired {
+    if {![dict exists $cells_before $name] || [lindex $state 0] ne [lindex [dict get $cells_before $name] 0]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getLocation] eq [lindex [dict get $cells_before $name] 1]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  incr rerouted
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  check_placement -verbose
 
-# FILL
-# As before the detailed route, with both flavours.
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
+  set moved {}
+  dict for {name state} [cell_state] {
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] old_master old_location old_orient
+      if {[lindex $state 1] ne $old_location || [lindex $state 2] ne $old_orient} {
+        lappend moved $name
+        foreach {pin net} [lindex $state 4] {
+          dict set touched_nets $net 1
+        }
+      }
+    }
   }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
-# DETAILED ROUTE
-# On a routed block the router has stopped at a pin without access (DRT-1231)
-# on nets that the change did not touch. A route that stops goes once more
-# with every signal wire taken out and the global routes kept, and a second
-# stop fails the stage.
-if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
-  puts "eco $::env(LEVEL): the detailed route stopped ($message), so every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  # WIRES
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-}
-set drc [open $build/eco_drc.rpt]
-set markers [regexp -all -line {violation type} [read $drc]]
-close $drc
+  global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-# AFTER
-extract_routed $build/eco_routed.spef
-set after [scene_slacks]
-report_scenes "eco after"
+  # FILL
+  # As before the detailed route, with both flavours.
+  set fillers {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # DETAILED ROUTE
+  # On a routed block the router has stopped at a pin without access (DRT-1231)
+  # on nets that the change did not touch. A route that stops goes once more
+  # with every signal wire taken out and the global routes kept, and a second
+  # stop fails the stage.
+  if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
+    puts "eco $::env(LEVEL): the detailed route stopped ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  }
+  set drc [open $build/eco_drc.rpt]
+  set markers [regexp -all -line {violation type} [read $drc]]
+  close $drc
+
+  # AFTER
+  extract_routed $build/eco_routed.spef
+  set after [scene_slacks]
+  report_scenes "eco after"
+
+  set repairs {}
+  dict for {name slacks} $after {
+    lassign $slacks setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < 0 && "-setup" ni $repairs} {
+      lappend repairs -setup
+    }
+    if {$hold_wns < $hold_margin && "-hold" ni $repairs} {
+      lappend repairs -hold
+    }
+  }
+  if {[llength $repairs] == 0} {
+    break
+  }
+  if {$round < 3} {
+    note "eco $::env(LEVEL): round $round left [join $repairs { and }] short on the extracted wires"
+  }
+}
+
+# Changes against the routed database, over every round.
+set cells_repaired [cell_state]
+set added {}
+set resized {}
+set removed {}
+set moved {}
+dict for {name state} $cells_repaired {
+  if {![dict exists $cells_original $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $cells_original $name] old_master old_location old_orient
+  if {[lindex $state 0] ne $old_master} {
+    lappend resized $name
+  } elseif {[lindex $state 1] ne $old_location || [lindex $state 2] ne $old_orient} {
+    lappend moved $name
+  }
+}
+dict for {name state} $cells_original {
+  if {![dict exists $cells_repaired $name]} {
+    lappend removed $name
+  }
+}
+set cells_before $cells_original
 
 note "eco $::env(LEVEL): [llength $resized] cells sized, [llength $added] cells added, [llength $removed] removed, [llength $moved] old cells moved, $rerouted nets routed again, $markers router markers"
 set buffers {}

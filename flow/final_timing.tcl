@@ -5,10 +5,12 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners read one file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# OpenROAD extracts the routed DEF as sign-off does, with the kit's one set
+# of rules for both corners. The views, the clock reports and the hold
+# buffer report read the same file.
+set lefs [lmap partition $partitions {string cat build/abstracts/$partition.lef}]
+exec env EXTRACT_DEF=$build/final.def EXTRACT_LEFS=$lefs EXTRACT_SPEF=$build/final.spef PLATFORM_DIR=$platform \
+  openroad -no_splash -exit flow/extract.tcl > $build/final_extract.log 2>@ stderr
 read_spef $build/final.spef
 
 # REPORTS

@@ -5,48 +5,13 @@ design = "design.json"
 patience = 3
 
 [vars]
-build = "build/cca_top_eco"
-abstracts = "build/abstracts_eco"
+build = "build/cca_top"
+abstracts = "build/abstracts"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
-
-# FROZEN LAYOUT
-# The metal-only change on release 1.3's routed top joins spare cells to the
-# read data of the ID register, and repairs what it breaks with spare cells
-# as buffers. Every cell, fill included, keeps its master and place, and the
-# clock tree keeps its cells, places and sinks. The netlist and the logic are
-# left out because a spare that joins the logic adds connections and changes
-# a function, and the metal layers because the touched nets are routed again.
-[frozen]
-start = "build/cca_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "a metal-only change: spare cells join the logic, and only the nets that it touched are routed again"
-
-# ECO TARGETS
-# Set from the change as planned, before its layout (the specification's
-# section "Metal-only ECO").
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 16
 
 [[mode]]
 name = "func"
@@ -69,7 +34,7 @@ lib = { slow = "$abstracts/channelizer_ss.lib", typical = "$abstracts/channelize
 [[macro]]
 name = "detector"
 lef = "$abstracts/detector.lef"
-gds = "build/detector_eco/final.gds"
+gds = "build/detector/final.gds"
 lib = { slow = "$abstracts/detector_ss.lib", typical = "$abstracts/detector_tt.lib", fast = "$abstracts/detector_ff.lib" }
 
 [[macro]]

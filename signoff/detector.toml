@@ -2,47 +2,12 @@ include = "signoff/detector.limits.toml"
 design = "designs/detector.json"
 
 [vars]
-build = "build/detector_eco"
+build = "build/detector"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
-
-# FROZEN LAYOUT
-# The metal-only change on release 1.3's routed detector joins spare cells to
-# the logic and routes the nets that it touched, so every cell, fill
-# included, keeps its master and place, and the clock tree keeps its cells,
-# places and sinks. The netlist and the logic are left out because a spare
-# that joins the logic adds connections and changes a function, and the
-# metal layers because the touched nets are routed again.
-[frozen]
-start = "build/detector/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "a metal-only change: spare cells join the logic, and only the nets that it touched are routed again"
-
-# ECO TARGETS
-# Set from the change as planned, before its layout (the specification's
-# section "Metal-only ECO").
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 10
 
 [[mode]]
 name = "func"
