@@ -180,6 +180,21 @@ Findings
        after the reset.
      - ``apb_reset``, with an access in the first cycle after the reset.
 
+Not adopted
+-----------
+
+Two further findings were checked and not adopted.
+
+* The CCA output budget and the partition output budgets were counted from
+  the clock port's edge, so clock insertion of 250 to 450 ps seemed to
+  consume them. Sign-off counts every port budget from the mean clock arrival
+  at the port's registers, so insertion does not count against it. The
+  specification states that convention, and that the port registers of one
+  clock arrive within 30 ps of each other.
+* The latency margin was recomputed from a frame's first sample at about 140
+  of 160 cycles. The specification already counts latency that way, and its
+  stage budget of 44 cycles gives 144 at 320 Msps.
+
 Functional ECO after release 1.1
 --------------------------------
 
@@ -523,17 +538,95 @@ detector simulation at its own ports.
      - The specification's section "RTL change after the freeze", and the
        ECO's sign-off fault, which the detector simulation must fail.
 
-Not adopted
+Release 2.0
 -----------
 
-Two further findings were checked and not adopted.
+Release 2.0 is the 1.2 GHz grade. The half-bin rotator and the FFT's
+twiddle multiplier split each 16-bit coefficient into two bytes, register
+the two partial products, and add them in their existing result stages, so
+that no cycle count changes. The change was reviewed from the specification
+and the change alone, before the RTL commit, with the cases worked through
+it that the grade asks for: four chains with one dead, a core reset in
+mid-traffic with a transfer in its first cycle after, an APB reset alone, a
+configuration in the frame where a pipeline grew, BIST at speed and scan
+shift. None of those cases failed. G1 to G6 below are its findings.
 
-* The CCA output budget and the partition output budgets were counted from
-  the clock port's edge, so clock insertion of 250 to 450 ps seemed to
-  consume them. Sign-off counts every port budget from the mean clock arrival
-  at the port's registers, so insertion does not count against it. The
-  specification states that convention, and that the port registers of one
-  clock arrive within 30 ps of each other.
-* The latency margin was recomputed from a frame's first sample at about 140
-  of 160 cycles. The specification already counts latency that way, and its
-  stage budget of 44 cycles gives 144 at 320 Msps.
+An earlier form of the change gave each multiplier a stage of its own,
+two cycles more in each channelizer. Its review found that the latency
+bound then fails by one cycle when two chains are skewed by two cycles at
+320 Msps (113 + 2 + 46 = 161 cycles), and that form was dropped for this
+one, which also costs fewer registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Software reads ``ID`` on a release 1.4 part and on a release 2.0 part
+       and gets 0xCCA70002 from both, while the interface specification
+       said the revision counts every RTL change.
+     - medium
+     - Not adopted as a new value: the function, the registers and every
+       cycle count at the ports are release 1.4's, and the top bench, which
+       the grade keeps, reads 0xCCA70002. The interface specification now
+       says that the revision counts RTL changes that can be seen at the
+       ports or in the registers, and that release 2.0 reads 0x0002.
+     - ``powerup``, ``apb_reset`` and ``skew`` in the top bench, which read
+       ``ID``, and the top's sign-off fault that restores 0x0001.
+   * - G2
+     - The lower partial products were declared one bit wider than a
+       sample times an unsigned byte can reach (25 and 27 bits), so eight
+       flops per channelizer copied a sign bit.
+     - low
+     - Adopted. The lower partial products are 24 and 26 bits, like the
+       upper ones, and the change adds 136 registers to each channelizer.
+     - The top bench against the unchanged model, the synthesized register
+       count (3,957 against release 1.4's 3,821) and the scan shift check.
+   * - G3
+     - The worst latency at 1.2 GHz was given as 113 + 44 = 157 cycles and
+       left out the two cycles by which the aligner waits for a lagging
+       chain. With them it is 159 cycles, one under the bound, and no run
+       combined the 1.2 GHz sample pattern with skew.
+     - medium
+     - Specification statement: the worst case is 159 cycles with two
+       cycles of chain skew. The top bench, which the grade keeps, paces
+       its 320 Msps case at 1.0625 GHz, so the latency at 1.2 GHz is
+       measured by a probe on a copy of the bench with the 1.2 GHz pattern,
+       once without skew and once with the last chain two cycles late.
+     - The latency probe in the release 2.0 run record.
+   * - G4
+     - The inside budgets of the top ports were still those of 941 ps (533
+       and 443 ps), and the spread of 30 ps allowed to port registers
+       seemed to conflict with the new skew limit of 26 ps.
+     - low
+     - The budgets are 425 and 335 ps at 833 ps. The 30 ps spread stays,
+       because the top's port budgets are fixed in picoseconds and its
+       registers' spread costs that many picoseconds of the inside budget,
+       not a share of the period. The partitions' port registers keep
+       sign-off's rule, the larger of 5% of the period and 30 ps.
+     - Sign-off's ``sdc`` and ``clocks`` checks, and the project's targets
+       check of the port registers.
+   * - G5
+     - The utilization cost of the change was not stated, the 1.9 points
+       given for the dropped form did not follow from its flops alone, and
+       the specification said the floorplan computes the outline from the
+       netlist while the grade keeps the outline.
+     - low
+     - The outlines are fixed from release 2.0 on (specification, section
+       "Sizes"). The figures are measured at the floorplan in the fixed
+       outline: 54.2% for release 1.4's RTL at 833 ps, 56.1% with a stage
+       of its own (its adders and sizing came on top of the flops) and
+       54.8% with this change.
+     - The project's utilization check in CI and in ``make targets``.
+   * - G6
+     - The specification called the FFT's twiddles shift-and-add constants,
+       while the RTL multiplies by 16-bit table values.
+     - low
+     - The specification describes the twiddles as table constants that a
+       two-stage multiplier applies.
+     - None (text).

@@ -17,7 +17,7 @@ Clocks and resets
    * - signal
      - description
    * - ``clk``
-     - core clock, 1.0625 GHz (941 ps) in ``func`` and ``bist``, 100 MHz in ``shift``
+     - core clock, 1.2 GHz (833 ps) in ``func`` and ``bist``, 100 MHz in ``shift``
    * - ``pclk``
      - APB clock, 100 MHz, asynchronous to ``clk`` except in ``shift``
    * - ``rst_n``
@@ -709,9 +709,13 @@ without an error, and write-only registers read as zero.
 
 The revision in ``ID`` bits 15:0 reads 0x0001 in releases 1.0 to 1.3, although
 release 1.2 changed the hangover and primary rules of the word. From 0x0002
-(release 1.4) on it is incremented with every RTL change. Release 1.4
-differs from release 1.3 only at the detector's ports, in the frames before
-its first configuration (section "Detector").
+(release 1.4) on it is incremented with every RTL change that can be seen
+at the ports or in the registers. Release 1.4 differs from release 1.3 only
+at the detector's ports, in the frames before its first configuration
+(section "Detector"). Release 2.0, the 1.2 GHz grade, still reads 0x0002,
+because its RTL change splits two multiplies across their existing stages
+and leaves every port, register, word and cycle count as release 1.4 has
+them.
 
 Configuration transfer. Every write to a RW register starts a transfer of the
 whole configuration (mask, thresholds, floor, PIFS, primary) to the core by a
@@ -813,5 +817,28 @@ Latency
 Latency runs from a sample's input cycle at the top to the ``cca_valid`` of
 the first word that reflects it. With samples arriving at rate, it is at most
 160 cycles: the first sample of a frame waits for the rest of its frame and
-for the next frame that pushes its last bins out of the FFT, about 100 cycles
-at 320 Msps, and the pipeline takes under 60.
+for the next frame that pushes its last bins out of the FFT, at most 113
+cycles at 320 Msps, and the pipeline takes 44, as below. The partitions'
+figures are the same at every instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cycles
+   * - top input register and aligner
+     - 3
+   * - channelizer, polyphase filter and half-bin shift
+     - 10
+   * - channelizer, FFT
+     - 6
+   * - channelizer, correlator and metric register
+     - 10
+   * - metric crossing at the top
+     - 2
+   * - detector, metric input to word output
+     - 12
+   * - top report register
+     - 1
+   * - total
+     - 44

@@ -21,10 +21,14 @@ module fft_twiddle (
   logic [3:0]         index_pipe;
   logic               clk_product;
   logic               clk_result;
-  logic signed [33:0] product_re_re;
-  logic signed [33:0] product_im_im;
-  logic signed [33:0] product_re_im;
-  logic signed [33:0] product_im_re;
+  logic signed [25:0] partial_re_re_high;  // sample by the twiddle's signed upper byte
+  logic signed [25:0] partial_re_re_low;   // sample by the twiddle's unsigned lower byte
+  logic signed [25:0] partial_im_im_high;
+  logic signed [25:0] partial_im_im_low;
+  logic signed [25:0] partial_re_im_high;
+  logic signed [25:0] partial_re_im_low;
+  logic signed [25:0] partial_im_re_high;
+  logic signed [25:0] partial_im_re_low;
   logic signed [34:0] sum_re;
   logic signed [34:0] sum_im;
 
@@ -44,12 +48,19 @@ module fft_twiddle (
     .gated_clk   (clk_product)
   );
 
+  // Each twiddle splits into its signed upper and unsigned lower byte, and
+  // the result stage adds the two partial products, so that no 18 by 16 bit
+  // product has to fit in one cycle.
   always_ff @(posedge clk_product) begin
-    product_re_re <= in_re * twiddle_re;
-    product_im_im <= in_im * twiddle_im;
-    product_re_im <= in_re * twiddle_im;
-    product_im_re <= in_im * twiddle_re;
-    index_pipe    <= in_index;
+    partial_re_re_high <= in_re * $signed(twiddle_re[15:8]);
+    partial_re_re_low  <= in_re * $signed({1'b0, twiddle_re[7:0]});
+    partial_im_im_high <= in_im * $signed(twiddle_im[15:8]);
+    partial_im_im_low  <= in_im * $signed({1'b0, twiddle_im[7:0]});
+    partial_re_im_high <= in_re * $signed(twiddle_im[15:8]);
+    partial_re_im_low  <= in_re * $signed({1'b0, twiddle_im[7:0]});
+    partial_im_re_high <= in_im * $signed(twiddle_re[15:8]);
+    partial_im_re_low  <= in_im * $signed({1'b0, twiddle_re[7:0]});
+    index_pipe         <= in_index;
   end
 
   // ROUND
@@ -61,8 +72,10 @@ module fft_twiddle (
     .gated_clk   (clk_result)
   );
 
-  assign sum_re = 35'(product_re_re) - 35'(product_im_im) + 35'sd8192;
-  assign sum_im = 35'(product_re_im) + 35'(product_im_re) + 35'sd8192;
+  assign sum_re = (35'(partial_re_re_high) <<< 8) + 35'(partial_re_re_low)
+                - (35'(partial_im_im_high) <<< 8) - 35'(partial_im_im_low) + 35'sd8192;
+  assign sum_im = (35'(partial_re_im_high) <<< 8) + 35'(partial_re_im_low)
+                + (35'(partial_im_re_high) <<< 8) + 35'(partial_im_re_low) + 35'sd8192;
 
   always_ff @(posedge clk_result) begin
     out_re    <= 19'(sum_re >>> 14);

@@ -27,10 +27,14 @@ module halfbin_rotator (
   logic signed [15:0] sample_im;
   logic signed [15:0] rotation_re;
   logic signed [15:0] rotation_im;
-  logic signed [31:0] product_re_re;
-  logic signed [31:0] product_im_im;
-  logic signed [31:0] product_re_im;
-  logic signed [31:0] product_im_re;
+  logic signed [23:0] partial_re_re_high;  // sample by the coefficient's signed upper byte
+  logic signed [23:0] partial_re_re_low;   // sample by the coefficient's unsigned lower byte
+  logic signed [23:0] partial_im_im_high;
+  logic signed [23:0] partial_im_im_low;
+  logic signed [23:0] partial_re_im_high;
+  logic signed [23:0] partial_re_im_low;
+  logic signed [23:0] partial_im_re_high;
+  logic signed [23:0] partial_im_re_low;
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
 
@@ -66,12 +70,19 @@ module halfbin_rotator (
     .gated_clk   (clk_product)
   );
 
+  // Each coefficient splits into its signed upper and unsigned lower byte,
+  // and the result stage adds the two partial products, so that no 16 by 16
+  // bit product has to fit in one cycle.
   always_ff @(posedge clk_product) begin
-    product_re_re  <= sample_re * rotation_re;
-    product_im_im  <= sample_im * rotation_im;
-    product_re_im  <= sample_re * rotation_im;
-    product_im_re  <= sample_im * rotation_re;
-    product_branch <= operand_branch;
+    partial_re_re_high <= sample_re * $signed(rotation_re[15:8]);
+    partial_re_re_low  <= sample_re * $signed({1'b0, rotation_re[7:0]});
+    partial_im_im_high <= sample_im * $signed(rotation_im[15:8]);
+    partial_im_im_low  <= sample_im * $signed({1'b0, rotation_im[7:0]});
+    partial_re_im_high <= sample_re * $signed(rotation_im[15:8]);
+    partial_re_im_low  <= sample_re * $signed({1'b0, rotation_im[7:0]});
+    partial_im_re_high <= sample_im * $signed(rotation_re[15:8]);
+    partial_im_re_low  <= sample_im * $signed({1'b0, rotation_re[7:0]});
+    product_branch     <= operand_branch;
   end
 
   // ROUND AND CLAMP
@@ -85,8 +96,10 @@ module halfbin_rotator (
     return rounded[15:0];
   endfunction
 
-  assign sum_re = 33'(product_re_re) - 33'(product_im_im) + 33'sd8192;
-  assign sum_im = 33'(product_re_im) + 33'(product_im_re) + 33'sd8192;
+  assign sum_re = (33'(partial_re_re_high) <<< 8) + 33'(partial_re_re_low)
+                - (33'(partial_im_im_high) <<< 8) - 33'(partial_im_im_low) + 33'sd8192;
+  assign sum_im = (33'(partial_re_im_high) <<< 8) + 33'(partial_re_im_low)
+                + (33'(partial_im_re_high) <<< 8) + 33'(partial_im_re_low) + 33'sd8192;
 
   clock_gate u_result_gate (
     .clk         (clk),
