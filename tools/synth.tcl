@@ -41,8 +41,11 @@ read_rtl -top $top {*}$env(SYNTH_RTL)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # SYNTHESIS
-# The stages guide the equivalence checker through the proof.
-synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+# The stages guide the equivalence checker through the proof. Area counts
+# most beside the clock, and the best of several builds by the estimate is
+# kept, since the channelizer at 833 ps fills its fixed outline to the edge
+# of its utilization target.
+synthesize -effort $env(SYNTH_EFFORT) -goal area -tries $env(SYNTH_TRIES) -stages $out/stages
 report_results
 report_checks -path_count 5 -format end > $out/synth_checks.rpt
 report_checks -path_count 1 > $out/synth_path.rpt

@@ -1,10 +1,11 @@
 # SYNTHESIS
 # The script takes its settings from the environment. The constraints source
 # the sign-off helper from its own folder, which synthesis must be allowed to read.
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
+SYNTH_TRIES ?= 4
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
   SYNTH_BLACKBOXES="$(5)" SYNTH_RESETS="$(6)" \
-  SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TRIES=$(SYNTH_TRIES) \
   gatesyn tools/synth.tcl
 
 # LAYOUT
