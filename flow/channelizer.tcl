@@ -89,19 +89,25 @@ set spare_cluster {
 # CLOCK TREE
 # With the builder's own leaf clusters the tree took seven levels, and the
 # registers arrived at 264 to 277 ps on average, over the specification's
-# 260 ps. Leaf clusters of up to 32 registers within 40 um take one level
-# out (247 ps).
+# 260 ps. The deepest paths ran through a leaf buffer of fanout one ahead of
+# each clock gate and two levels behind it. Leaf clusters of up to 48
+# registers within 60 um, the size of most gated groups, take one level out
+# (251 ps); clusters of 32 within 40 um did so for one netlist and not for
+# the next.
+# The first level's BUFx8 drove eleven branches in 58 ps, and BUFx16f there
+# keeps the registers at 249 ps with a spread of 16 ps on the routed wires.
 set tree_max_skew 25
-set tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 40}
+set tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 60}
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# On the routed wires the free leaves near the clock pin arrive up to 18 ps
-# ahead of the registers' mean, and the leaves behind the clock gates up to
-# 14 ps after it, where the specification allows a spread of 26 ps. Each
-# leaf of clk whose registers arrive earlier than this before the mean gets
-# delay buffers of this cell ahead of it. One buffer adds about 18 ps, so a
-# delayed leaf lands no later than the gated ones. (ps)
+# On the routed wires the free leaves near the clock pin arrived up to 18 ps
+# ahead of the registers' mean, where the specification allows a spread of
+# 26 ps. Each leaf of clk whose registers arrive earlier than this before
+# the mean gets delay buffers of this cell ahead of it. One buffer adds
+# about 18 ps, so only leaves earlier than half of that are delayed, and
+# each lands nearer the mean than it was. (ps)
 set leaf_clock clk
-set leaf_spread 4
+set leaf_spread 9
 set leaf_delay_cell BUFx2_ASAP7_75t_L
 
 # SRAM clock pins arrive this far ahead of the registers at the slow corner,

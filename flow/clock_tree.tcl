@@ -63,8 +63,11 @@ set_routing_layers -clock M4-M6
 if {![info exists tree_options]} {
   set tree_options {}
 }
+if {![info exists tree_buffers]} {
+  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -buf_list $tree_buffers \
   -max_skew $tree_max_skew -apply_ndr none {*}$tree_options
 
 set db [ord::get_db]

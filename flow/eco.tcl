@@ -376,7 +376,10 @@ for {set round 1} {$round <= 3} {incr round} {
   close $drc
 
   # AFTER
+  # The constraints are read again on the extracted wires, so that the port
+  # budgets sit on the mean arrival that the routed tree gives.
   extract_routed $build/eco_routed.spef
+  read_modes
   set after [scene_slacks]
   report_scenes "eco after"
 
@@ -398,8 +401,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Changes against the routed database, over every round.
-set cells_repaired [cell_state]
+# Changes against the routed database, over every round, fill aside.
+set cells_repaired [dict filter [cell_state] script {name state} {
+  expr {![regexp {^(FILLER|DECAP)} [lindex $state 0]]}
+}]
 set added {}
 set resized {}
 set removed {}

@@ -12,6 +12,10 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density
+# Timing weights the nets, but the buffers and sizes that the placer tries
+# on its estimates are not kept: they took 1.7% of the channelizer's area at
+# 833 ps, where its fixed outline leaves no room, and the repairs after the
+# clock tree size and buffer on the built tree.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 write_db $build/global_place.odb
 write_def $build/global_place.def
