@@ -16,7 +16,9 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: route-%
 # layout alone does not build.
 signoff-cca_top: signoff-channelizer signoff-detector abstracts
 
-own-checks: route-cca_top
+# The flat timing reads every level's netlist, parasitics and report from
+# its sign-off run, so the checks follow the runs.
+own-checks: route-cca_top $(addprefix signoff-,$(LEVELS))
 	$(MAKE) scan-shift SCAN_STAGE=final
 	$(MAKE) reset-x
 	$(MAKE) flat-timing targets TOP_STAGE=final
