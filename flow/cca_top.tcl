@@ -18,6 +18,16 @@ set signal_layers M2-M7
 # register inside a partition there. 3 ps more are left for rounding.
 set hold_margin 10
 
+# The routed ECO stage repairs hold 2 ps further. The port budgets count from
+# the register that lies nearest the mean clock arrival, and no clk register
+# of the top arrives within 12 ps of their mean at FF, which falls between
+# the free and the gated ones. The flow, which times every mode and corner in
+# one session, and sign-off, which times each alone, pick different registers
+# there: in the first release run of 2.0 they stood 1.1 ps apart, and
+# sign-off read the scan input to the fourth channelizer at 9.7 ps where the
+# flow read 10.8 ps. With 2 ps more, sign-off's reading keeps the 10 ps.
+set eco_hold_margin 12
+
 # PLACEMENT
 set place_density 0.6
 # Latency of each partition's port registers behind its clock pin, from flat

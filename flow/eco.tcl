@@ -46,7 +46,11 @@ report_scenes "eco before"
 
 # WHAT TO FIX
 # The margins are those of the repairs at the clock tree and global route:
-# setup to 0 ps and hold to the level's hold margin.
+# setup to 0 ps and hold to the level's hold margin, or to the level's ECO
+# hold margin where it gives one.
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 set setup_scenes {}
 set hold_scenes {}
 dict for {name slacks} $before {
