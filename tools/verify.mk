@@ -165,6 +165,68 @@ detector-sim-fault: detector-sim
 	done; \
 	exit $$failed
 
+# ROTATOR AND TWIDDLE PRODUCTS
+# The half-bin rotator and the FFT twiddle alone, with corner and random
+# operands, gaps, gate windows and resets in mid-traffic, against products
+# that the bench forms whole. The bench must close on its pass line with a
+# count, so that a run that ends early or checks nothing fails too.
+products_sim_dir := $(VERIFY_DIR)/products_sim
+products_rtl := rtl/channelizer_tables_pkg.sv rtl/clock_gate.sv rtl/halfbin_rotator.sv rtl/fft_twiddle.sv
+
+products_simulate = $(simulate) $(1) $(products_sim_dir)/cells.v tests/products/products_tb.sv --top products_tb \
+  > $(2) 2>&1
+
+.PHONY: products-sim products-sim-fault
+products-sim: $(products_rtl) tests/products/products_tb.sv sim/cells/liberty_models.py
+	@start=$$SECONDS; \
+	rm -rf $(products_sim_dir) && mkdir -p $(products_sim_dir) && \
+	$(cell_models) --cell $(call rtl_cells,$(products_rtl)) --verilog $(products_sim_dir)/cells.v && \
+	{ $(call products_simulate,$(products_rtl),$(products_sim_dir)/simulation.log); }; \
+	status=$$?; \
+	grep -E "^(products sim|PRODUCTS SIM)" $(products_sim_dir)/simulation.log; \
+	echo "products-sim: $$((SECONDS - start)) s, log $(products_sim_dir)/simulation.log"; \
+	[ $$status -eq 0 ] && tail -n 1 $(products_sim_dir)/simulation.log | grep -qE "^PRODUCTS SIM PASS: [1-9][0-9]* checks$$"
+
+# Each mutant, in a copy of the RTL, must fail the run without a pass line,
+# fail its own check in its own design, and fail no other check. The entries
+# are mutant:design:check.
+#
+# The sign-off's mutants of sum_re bit 7 in the rotator (inverted) and bit 9
+# in the twiddle (stuck at 1) are left out because no bench can catch them.
+# Both sit on the sum's last difference, which only gets 8192 added before
+# the shift by 14, so no bit below 13 reaches a rounded bit. The mutants
+# here take the same bits one difference earlier, where they carry.
+products_fault_dir := $(VERIFY_DIR)/products_fault
+products_mutants := rotator_sum_bit7:rotator:value twiddle_sum_bit9:twiddle:value rotator_result_gate:rotator:hold
+
+products-sim-fault: products-sim tests/products/mutate.py
+	@start=$$SECONDS; \
+	failed=0; \
+	for entry in $(products_mutants); do \
+	  mutant=$${entry%%:*}; \
+	  unit=$$(echo $$entry | cut -d: -f2); \
+	  check=$${entry##*:}; \
+	  folder=$(products_fault_dir)/$$mutant; \
+	  log=$$folder/simulation.log; \
+	  rm -rf $$folder && mkdir -p $$folder/rtl && cp $(products_rtl) $$folder/rtl/ && \
+	  python3 tests/products/mutate.py $$mutant $$folder/rtl > $$folder/mutate.log || { cat $$folder/mutate.log; failed=1; continue; }; \
+	  if $(call products_simulate,$(addprefix $$folder/rtl/,$(notdir $(products_rtl))),$$log); then \
+	    echo "products-sim-fault: $$mutant: the run passed"; failed=1; continue; \
+	  fi; \
+	  own=$$(grep -c "^PRODUCTS SIM FAIL dut=$$unit check=$$check " $$log); \
+	  other=$$(grep "^PRODUCTS SIM FAIL dut=" $$log | grep -vc "^PRODUCTS SIM FAIL dut=$$unit check=$$check "); \
+	  if ! grep -q "^PRODUCTS SIM FAIL: " $$log || grep -q "^PRODUCTS SIM PASS" $$log; then \
+	    echo "products-sim-fault: $$mutant: the run did not close on a failure, log $$log"; failed=1; \
+	  elif [ $$own -eq 0 ] || [ $$other -ne 0 ]; then \
+	    echo "products-sim-fault: $$mutant: $$own $$unit $$check failures and $$other others, log $$log"; failed=1; \
+	  else \
+	    echo "products-sim-fault: $$mutant: failed, as it must: $$(grep -m 1 "^PRODUCTS SIM FAIL: " $$log | cut -c 20-)"; \
+	    grep -m 1 "^PRODUCTS SIM FAIL dut=" $$log; \
+	  fi; \
+	done; \
+	echo "products-sim-fault: $$((SECONDS - start)) s, logs in $(products_fault_dir)"; \
+	exit $$failed
+
 # LATENCY AT 1.2 GHZ
 # The top bench paces its 320 Msps case at 1.0625 GHz, 3.32 cycles a
 # sample. Copies of it pace that case at 1.2 GHz, 3.75 cycles, once as
