@@ -67,7 +67,52 @@ link_design -hier cca_top
 # Before the top's tree is built every clock is ideal, inside the partitions
 # too, because the top's clock net is still one unbuffered wire.
 set ::clock_tree_built [expr {$::env(TOP_STAGE) eq "final"}]
-read_constraints constraints/cca_top_$mode.sdc
+
+# The top's port budgets count from the register of the top that its
+# sign-off run chose at this mode and corner, as the hand-off's resolved
+# constraints give them to the chip. Resolved on the flat design, the
+# register nearest the mean of every clk register would lie in a partition,
+# whose registers outnumber the top's 20 to 1 and arrive 50 to 60 ps after
+# the top's report registers at FF, and the report outputs would be held to
+# that register.
+if {$::clock_tree_built && [info exists signoff_root]} {
+  set resolved $signoff_root/cca_top/timing/$mode/$corner/effective.sdc
+  if {![file exists $resolved]} {
+    error "flat design: missing $resolved, the top's constraints as its sign-off run resolved them"
+  }
+  set references {}
+  set handle [open $resolved]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      dict lappend references $clock $pin
+    }
+  }
+  close $handle
+  foreach clock {clk pclk} {
+    set pins [lsort -unique [expr {[dict exists $references $clock] ? [dict get $references $clock] : {}}]]
+    if {[llength $pins] != 1} {
+      error "flat design: $resolved refers the $clock budgets to [llength $pins] registers, one expected"
+    }
+    dict set references $clock $pins
+    puts "flat design: $clock port budgets from [lindex $pins 0], as the top's sign-off resolved them"
+  }
+  set ::flat_references $references
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+      proc ::at_mean_arrival {clock} {
+        list -clock $clock -reference_pin [dict get $::flat_references $clock]
+      }
+    }
+    return $result
+  }
+  read_constraints constraints/cca_top_$mode.sdc
+  rename ::source {}
+  rename ::flat_source ::source
+} else {
+  read_constraints constraints/cca_top_$mode.sdc
+}
 if {!$::clock_tree_built} {
   puts "flat design: IDEAL CLOCKS, the top's clock tree is not built"
 }
