@@ -45,3 +45,40 @@ $(addprefix equivalence-,$(PARTITIONS)): equivalence-%: build/%/place.odb
 	  "report_json: 'report.json'" \
 	  "log_file: 'equivalence.log'" > build/equivalence/$*/job.yaml
 	cd $$(realpath build/equivalence/$*) && eqcheck --config job.yaml
+
+# ROUNDING MUTANTS
+# Sign-off's mutants of the rotator's sum bit 7 (inverted) and the twiddle's
+# sum bit 9 (stuck at 1) sit on the last difference, which only takes 8192
+# before the shift by 14. Each side is a reference of tests/products/rounding.v
+# against the mutant synthesized alone. Both pairs must be proved equal, and
+# bit 13 inverted, the control, must be found unequal.
+rounding_dir := build/equivalence/rounding
+rounding_libraries = $(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+rounding_pairs := rounding_33:rounding_33_bit7_inverted:0 rounding_35:rounding_35_bit9_stuck:0 \
+  rounding_33:rounding_33_bit13_inverted:1
+
+.PHONY: products-equivalent
+products-equivalent: tests/products/rounding.v
+	@rm -rf $(rounding_dir)
+	@failed=0; \
+	for pair in $(rounding_pairs); do \
+	  golden=$$(echo $$pair | cut -d: -f1); mutant=$$(echo $$pair | cut -d: -f2); expected=$$(echo $$pair | cut -d: -f3); \
+	  folder=$(rounding_dir)/$$mutant; mkdir -p $$folder/inputs; \
+	  gatesyn ref --top $$golden $(addprefix --lib ,$(rounding_libraries)) -o $$folder/inputs/golden.v tests/products/rounding.v \
+	    > $$folder/reference.log 2>&1 && \
+	  gatesyn --top $$mutant $(addprefix --lib ,$(rounding_libraries)) -o $$folder/inputs/mutant.v tests/products/rounding.v \
+	    > $$folder/synthesis.log 2>&1 || { echo "FAIL rounding $$mutant: synthesis, logs in $$folder"; failed=1; continue; }; \
+	  printf '%s\n' "input_paths:" \
+	    "  - ['inputs/golden.v', 'inputs/golden.v.boxes']" \
+	    "  - ['inputs/mutant.v', 'inputs/golden.v.boxes']" \
+	    "verilog_design1_top: '$$golden'" "verilog_design2_top: '$$mutant'" \
+	    "liberty_files: $(call quote_list,$(realpath $(rounding_libraries)))" \
+	    "coarse_cells: true" "mode: strict" "report_json: 'report.json'" "log_file: 'equivalence.log'" > $$folder/job.yaml; \
+	  (cd $$(realpath $$folder) && eqcheck --config job.yaml > result.txt 2>&1); status=$$?; \
+	  if [ $$status -eq $$expected ]; then \
+	    echo "PASS rounding $$mutant: eqcheck exit $$status, $$([ $$expected -eq 0 ] && echo equal to $$golden || echo unequal, as the control must be)"; \
+	  else \
+	    echo "FAIL rounding $$mutant: eqcheck exit $$status where $$expected was due, log $$folder/result.txt"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
