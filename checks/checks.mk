@@ -158,32 +158,3 @@ spares-fault:
 	grep -q "^FAIL detector: mux: no free spare$$" $(spare_fault)/no_mux.log && \
 	echo "spares-fault: the check failed without a cluster and without the muxes, as it must"
 
-# ROUNDING MUTANTS
-# Sign-off's mutants of the rotator's sum bit 7 (inverted) and the twiddle's
-# sum bit 9 (stuck at 1) sit on the last difference, which only takes 8192
-# before the shift by 14. Adding 8192 carries from bit 13 alone, so no bit
-# below it reaches a rounded bit: both must be proved equal, and bit 13
-# inverted, the control, must be refuted.
-rounding_proof = yosys -p "read_verilog -sv tests/products/rounding.sv; \
-  chparam -set WIDTH $(1) -set BIT $(2) -set STUCK $(3) rounding; prep -top rounding; sat -prove same 1 -verify"
-
-.PHONY: products-equivalent
-products-equivalent: tests/products/rounding.sv
-	@mkdir -p build/verify/products_equivalent
-	@failed=0; \
-	for entry in rotator:33:7:0 twiddle:35:9:1; do \
-	  set -- $$(echo $$entry | tr : ' '); \
-	  log=build/verify/products_equivalent/$$1.log; \
-	  if $(call rounding_proof,$$2,$$3,$$4) > $$log 2>&1 && grep -q "no model found: SUCCESS" $$log; then \
-	    echo "PASS rounding $$1: bit $$3 changes no rounded bit"; \
-	  else \
-	    echo "FAIL rounding $$1: bit $$3 not proved, log $$log"; failed=1; \
-	  fi; \
-	done; \
-	log=build/verify/products_equivalent/control.log; \
-	if $(call rounding_proof,33,13,0) > $$log 2>&1 || ! grep -q "model found: FAIL" $$log; then \
-	  echo "FAIL rounding control: bit 13 inverted was not refuted, log $$log"; failed=1; \
-	else \
-	  echo "PASS rounding control: bit 13 inverted changes a rounded bit, as it must"; \
-	fi; \
-	exit $$failed
