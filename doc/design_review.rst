@@ -630,3 +630,14 @@ one, which also costs fewer registers.
      - The specification describes the twiddles as table constants that a
        two-stage multiplier applies.
      - None (text).
+
+Sign-off's mutants on the changed RTL left three survivors in the release
+run, none of them a fault of the change. Bit 7 of the rotator's and bit 9
+of the twiddle's last difference only reach bits that the 8192 added
+before the shift by 14 never carries from, which ``make
+products-equivalent`` proves. The rotator's result gate held open changes
+nothing at the channelizer's ports, because the data is ignored while its
+valid is low. The products bench, which drives the rotator and the twiddle
+alone and checks that their outputs hold between samples, catches it
+(``make products-sim-fault``). Sign-off's own mutation run still counts it,
+since that run uses the top bench.

@@ -9,37 +9,29 @@ registers, which the interface specification gives in its sections
 listed in ``runs/handoff.rst``.
 
 Every figure names the run and commit that made it, as in ``runs/``. Unless
-another is named, the figures come from the release run of 1.3, one ``make
-signoff`` from a fresh clone of a39d270 (``runs/release-1.3.rst``).
-Release 1.4 changes the detector and the top on the metal layers alone and
-leaves every cell, pin and clock tree of release 1.3 where it stood
-(section "Release 1.4" below), so those figures hold for it where that
-section gives no other. The block is not signed off: the top's whole run
-ends ``SIGNOFF OPEN`` on one tool item of its DRC over the kit's SRAMs,
+another is named, the figures come from the release run of 2.0, one ``make
+signoff`` and ``make handoff`` from a fresh clone of 5520b39
+(``runs/release-2.0.rst``). The block is not signed off: the top's whole
+run ends ``SIGNOFF OPEN`` on one tool item of its DRC over the kit's SRAMs,
 which have no layout. The hand-off's parasitics are sign-off's, one file a
 level and corner.
 
-Release 1.4
+Release 2.0
 -----------
 
-``ID`` reads 0xCCA70002, whose low 16 bits are the RTL revision (0x0001 in
-releases 1.0 to 1.3). At the detector's own ports, frames before the first
-configuration after a core reset now leave every subchannel's state at its
-reset values (interface specification, section "Detector"). The top's
-ports show no difference but ``ID``, since the top configures the detector
-before its first metric.
+Release 2.0 is the 1.2 GHz grade of release 1.4: ``clk`` runs at 833 ps in
+``func`` and ``bist``, and the ports, registers, outlines, pin sides and
+partition places are release 1.4's. ``ID`` still reads 0xCCA70002, since
+nothing changes at the ports. Every level is laid out again, so every cell,
+pin position and clock tree is new, and the figures below replace release
+1.4's. The partition budgets are shares of the period and follow it
+(section "Partition budgets"), and the partitions' hold budget is 13 ps
+against 15 ps. The latency is 154 cycles with the bench's 320 Msps case
+paced at 1.2 GHz and 156 cycles with two cycles of chain skew, against the
+limit of 160 (interface specification, section "Latency").
 
-The change is made with spare cells on release 1.3's routed databases
-(specification, section "Metal-only ECO"): the detector's ``spare_3_mux_0``,
-and the top's ``spare_5_mux_0``, ``spare_5_inv_0`` and ``spare_5_nor2_0``.
-No cell moved, and 5 and 8 nets were routed again. The channelizer is
-release 1.3's. Of the 1,120 spares, 1,116 are left free: 240 in each
-channelizer, 99 in the detector and 57 at the top. Every core point of the
-detector lies within 23.6 um of a free spare of each kind, and every point
-of the top within 236.0 um, the north-east corner now being the farthest
-from a mux, inverter and NOR2 (``make eco-spares`` in the release 1.4 run).
-The hand-off views of the detector and the top (``make eco-handoff``) are
-those of the changed levels.
+Spare cells stand as in release 1.4, all 1,120 free (section "Spare
+cells").
 
 Outline and pins
 ----------------
@@ -68,7 +60,7 @@ Every signal pin is a 0.024 x 0.084 um M5 shape on the north or south edge.
 The east and west edges have no pins. Within each group below, the bit order
 along the edge is the one the pin placer chose, so the positions of single
 bits must be taken from the pin shapes and labels of the GDS. The ranges are
-those of the routed top of the release 1.3 run.
+those of the routed top of the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +71,11 @@ those of the routed top of the release 1.3 run.
      - placement
    * - ``rx0_*``
      - south
-     - 29.58 to 59.72
+     - 30.25 to 59.72
      - under ``u_channelizer0``
    * - ``rx1_*``
      - south
-     - 105.23 to 135.76
+     - 105.61 to 135.76
      - under ``u_channelizer1``
    * - ``rx2_*``
      - south
@@ -95,14 +87,14 @@ those of the routed top of the release 1.3 run.
      - under ``u_channelizer3``
    * - ``cca_word``, ``cca_valid``
      - north
-     - 126.44 to 136.62
-     - over the detector
+     - 183.08 to 192.16
+     - over the detector (126.44 to 136.62 in release 1.4)
    * - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_en``,
        ``bist_mode``, ``scan_in``, ``scan_out``
      - north
      - 219.08 to 366.30
      - east of the detector, mixed. ``clk`` is at 219.08, the group's west
-       end, nearest the die's centre, and ``pclk`` at 228.92.
+       end, nearest the die's centre, and ``pclk`` at 227.44.
    * - ``VDD``, ``VSS``
      - whole die
      - M9 straps, see Power
@@ -193,28 +185,30 @@ includes the partitions' current.
      - limit
      - run, commit
    * - ``channelizer``
-     - 41.78 each
-     - 0.34% (2.36 mV)
-     - 0.36% (2.54 mV)
+     - 47.67 each
+     - 0.29% (2.00 mV)
+     - 0.41% (2.87 mV)
      - 0.5%
-     - release-1.3, a39d270
+     - release-2.0
    * - ``detector``
-     - 2.24
-     - 0.16% (1.09 mV)
-     - 0.15% (1.08 mV)
+     - 2.56
+     - 0.18% (1.23 mV)
+     - 0.14% (1.00 mV)
      - 0.5%
-     - release-1.3, a39d270
+     - release-2.0
    * - ``cca_top``
-     - 171.2 in all, partitions included
-     - 0.91% (6.37 mV)
-     - 1.46% (10.2 mV)
+     - 195.3 in all, partitions included
+     - 1.04% (7.27 mV)
+     - 1.67% (11.70 mV)
      - 2.0%
-     - release-1.3, a39d270
+     - release-2.0
 
-The worst sum is 1.83% on VSS (top and channelizer), against 2.5%. The
-worst points of both rails lie inside the west channelizers, between the
-rows of bumps. A bump pattern that is coarser there,
-or a feed from the side, needs the top's IR analysis to be run again.
+The worst sum is 2.08% on VSS (top and channelizer), against 2.5%. The
+drops rose with the power, 14% above release 1.4's at the faster clock.
+In release 1.3 the worst points of both rails lay inside the west
+channelizers, between the rows of bumps; this run did not locate them
+again. A bump pattern that is coarser, or a feed from the side, needs the
+top's IR analysis to be run again.
 
 Clocks
 ------
@@ -226,7 +220,7 @@ Clocks
      - ``func``, ``bist``
      - ``shift``
    * - ``clk``
-     - 941 ps (1.0625 GHz)
+     - 833 ps (1.2 GHz)
      - 10 ns, from the tester clock
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -246,21 +240,21 @@ parasitics:
 
    * - clock
      - port registers
-     - mean at SS, TT, FF (ps)
-     - largest distance from the mean at SS (ps)
+     - mean of the top's registers at SS, TT, FF (ps)
+     - spread of the port registers at SS, flat (ps)
    * - ``clk``
      - 137
-     - 391.6, 293.5, 236.5
-     - 5.3 in every mode
+     - 354.2, 264.7, 212.9
+     - 11.2
    * - ``pclk``
      - 114
-     - 403.1, 303.9, 245.3
-     - 16.8
+     - 348.7, 255.6, 200.9
+     - 6.5
 
 In ``shift`` one tester clock drives ``clk`` and ``pclk`` in phase. Delay
 buffers ahead of the block's ``pclk`` tree bring its registers to the
-``clk`` registers' mean arrival, within one 20 ps step (11.2 ps apart at
-SS by the clock report), so the chip must drive both pins from the same
+``clk`` registers' mean arrival, within one 20 ps step (``pclk`` 6.7 ps
+ahead at SS by the clock report), so the chip must drive both pins from the same
 tester clock with
 the same insertion in ``shift``. In ``func`` and ``bist`` the clocks are
 asynchronous and each budget counts from its own clock's registers.
@@ -284,23 +278,25 @@ pin that the tree left early by more than half of one.
      - pin arrival after the top's tree, estimated / extracted (ps)
      - partition registers through the top, extracted (ps)
    * - ``channelizer``
-     - 131.9, 238.4
+     - 172.0, 238.3
      - 247
-     - 208.2 to 212.2 / 181.0 to 184.5
-     - 427.3 to 430.8
+     - 159.9 to 164.8 / 145.9 to 152.7
+     - 395.3 to 402.1
    * - ``detector``
-     - 137.3, 166.9
+     - 138.0, 166.4
      - 182
-     - 272.7 / 242.8
-     - 423.2
+     - 240.2 / 214.4
+     - 402.2
 
 The estimates are the tree stage's on placement parasitics, and the
 extracted figures come from ``make clock-report`` on the routed top, both
-from the release 1.3 run. Flat timing with extracted parasitics of all
-three levels then decides: it reads the top's port registers of each clock
-within 7.2 ps (``clk``) and 20.6 ps (``pclk``) at SS, against 30 ps. Inside
-the partitions, sign-off reads the port registers at 227.2 ps mean, at most
-10.8 ps from it (channelizer), and at 165.6 ps, at most 10.9 ps from it
+from the release 2.0 run. The top's registers arrive at 377.3 ps on
+average by the clock report, so the partitions' registers arrive 18 to
+25 ps after them. Flat timing with extracted parasitics of all three
+levels then decides: it reads the top's port registers of each clock
+within 11.2 ps (``clk``) and 6.5 ps (``pclk``) at SS, against 30 ps. Inside
+the partitions, sign-off reads the registers at 230.6 ps mean and the port
+registers at most 6.5 ps from it (channelizer), and at 173.6 ps and 9.4 ps
 (detector), at SS. The specification's section "Insertion delay and skew"
 gives the targets for the trees, and ``make clock-targets`` checks them.
 
@@ -326,38 +322,38 @@ derives the shares in its section "Timing budgets".
    * - chain samples, top input register to channelizer
      - input delay at ``sample_*``
      - 0.60 T
-     - 565
+     - 500
      - 6,000
    * - metrics, channelizer to detector
      - output delay at ``metric_*``, input delay at ``metric<c>_*``
      - 0.70 T at each end
-     - 659
+     - 584
      - 7,000
    * - BIST command and fail flags
      - ``bist_*``
      - 0.60 T
-     - 565
+     - 500
      - 6,000
    * - configuration, reset and ready
      - ``cfg_*``, ``rst_n``, ``ready``
      - 0.60 T
-     - 565
+     - 500
      - 6,000
    * - CCA word and alignment error
      - output delay at ``cca_*``, ``align_error``
      - 0.60 T
-     - 565
+     - 500
      - 6,000
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 0.60 T
-     - 565
+     - 500
      - 6,000
 
-For hold, every functional partition output is held 15 ps past its mean
-clock arrival (``set_output_delay -min -15``) and every functional input
-takes 15 ps after it as the earliest change of its data
-(``set_input_delay -min 15``); scan ports keep 0 ps. The top times each
+For hold, every functional partition output is held 13 ps past its mean
+clock arrival (``set_output_delay -min -13``) and every functional input
+takes 13 ps after it as the earliest change of its data
+(``set_input_delay -min 13``); scan ports keep 0 ps. The top times each
 crossing whole and repairs it once. The specification derives the budget
 in its section "Hold budgets".
 
@@ -370,7 +366,7 @@ the test pins and on each scan port in the clock of the register it meets.
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 3 fF load. The partitions' Liberty views are written from the same
 constraints without the driver, which would otherwise be counted into every
-arc. Flat timing of the metric path reads +498.2 ps over 340 paths at SS.
+arc. Flat timing of the metric path reads +368.1 ps over 340 paths at SS.
 
 Without the sign-off command, load
 ``constraints_resolved/LEVEL_MODE_CORNER.sdc`` from the hand-off instead,
@@ -379,6 +375,15 @@ at that corner. Time them with the kit's sequential Liberty with the
 condition ``(ENA) + (!ENA * SE)`` removed from the clock gates' falling
 CLK to GCLK arc, as sign-off does, or ``shift`` sees gated registers on the
 falling edge only.
+
+A chip that times the block flat, with the partitions' netlists in place of
+their views, must take the top's budgets from the resolved files too. The
+top's SDC as written refers each budget to the register nearest the mean
+arrival of every register of its clock, and flat those are mostly the
+partitions', which arrive 50 to 60 ps after the top's report registers at
+FF. The report outputs then fail hold by 15.7 ps at FF (21.6 ps in
+``shift``). With the resolved files, flat hold at FF is +5.2 ps in every
+mode (``make flat-timing``).
 
 Resets
 ------
@@ -436,7 +441,7 @@ Test modes
    * - ``func``
      - 0
      - 0
-     - ``clk`` 941 ps, ``pclk`` 10 ns asynchronous
+     - ``clk`` 833 ps, ``pclk`` 10 ns asynchronous
    * - ``bist``
      - 1
      - 0
@@ -473,15 +478,15 @@ tool that counts a level's flops against its chains must leave them out.
    * - 7:0, 15:8, 23:16, 31:24
      - ``u_channelizer0`` to ``u_channelizer3``
      - 8 each
-     - 459 to 488
+     - 475 to 512
    * - 35:32
      - ``u_detector``
      - 4
-     - 538 to 566
+     - 542 to 567
    * - 38:36
      - ``cca_top`` own
      - 3
-     - 289 to 294
+     - 285 to 296
 
 Within each level, chain k of the level uses bit k of the level's range.
 The top's chain on bit 36 holds its ``pclk`` flops first and then ``clk``
@@ -518,7 +523,7 @@ flop's clock on the nearest leaf net of its clock (a clock gate on the
 input of the nearest leaf buffer), stitches a used flop into a chain
 between two neighbours on the same leaf, and is signed off in a
 configuration of its own. Every core point of a partition lies within
-24.4 um (channelizer) and 19.5 um (detector) of a free spare of each kind,
+24.4 um (channelizer) and 19.7 um (detector) of a free spare of each kind,
 and every point of the top within 138.4 um.
 
 BIST sequence
@@ -541,9 +546,10 @@ gives the macro, collar, word range and fail bit of each SRAM. Over APB:
    zero until done is set.
 5. Pulse ``rst_n`` before functional traffic, with ``bist_mode`` at 0.
 
-A run takes 2,646 ``clk`` cycles from the start write to done as the
-testbench reads it, against 50,000 allowed (bench run ``bist``, 8379c36 and
-every whole run since).
+A run takes 2,665 ``clk`` cycles at 833 ps from the start write to done as
+the testbench reads it, against 50,000 allowed (bench run ``bist`` of the
+release 2.0 run). The APB transfers and crossings on that way count in
+``pclk`` cycles, so the figure was 2,646 at 941 ps.
 
 Estimates
 ---------
@@ -555,9 +561,9 @@ views, so it is an estimate:
 
 - all timing through an SRAM pin, at every corner, because the same typical
   view stands in for SS and FF with a derate of 10%: the SRAM pin slack
-  (+378.2 ps at the inputs and +631.7 ps at the outputs, flat), the
-  channelizer's setup WNS (+40.4 ps in the flow, +46.8 ps at sign-off), and
-  the closure of ``bist`` at 1.0625 GHz
+  (+270.5 ps at the inputs and +510.0 ps at the outputs, flat), the
+  channelizer's setup WNS (+48.1 ps in the flow, +48.2 ps at sign-off), and
+  the closure of ``bist`` at 1.2 GHz
 - the power and IR drop of the channelizers and of the top, which load each
   SRAM with its typical Liberty power and the specification's full-rate
   figure

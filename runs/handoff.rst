@@ -10,6 +10,22 @@ top's own LEF and Liberty were written::
 
    make handoff THREADS=8
 
+Release 2.0
+-----------
+
+In the release 2.0 run (``runs/release-2.0.rst``) ``make handoff
+THREADS=8`` ran in the clone of 5520b39 after ``make signoff`` and ended
+with exit code 0 in 142 s. Every level's layout, views and netlist are
+new at 833 ps, and the parasitics are sign-off's at each corner. All 54
+figures read back equal sign-off's within 0.001 ps::
+
+   handoff: channelizer in the top's GDS, 4 placed, 330606 instances and 237956 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 136954 instances and 107760 shapes as in its own GDS
+   handoff: 72 files in build/handoff/manifest.txt
+
+Release 1.4 handed off its changed detector and top with ``make
+eco-handoff`` at its own commit, whose flow main no longer holds.
+
 Release 1.3
 -----------
 

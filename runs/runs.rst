@@ -559,3 +559,63 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 5,297 on the SRAMs
      - 677.1 (own logic, 3 of 60 spare cells used)
      - 8d5c55c
+   * - speed-grade-trial
+     - channelizer (release 1.4's RTL at 833 ps)
+     - routed, sign-off timing group
+     - +48.1 (sign-off +61.6)
+     - 0
+     - +5.3 (sign-off +5.0)
+     - not read
+     - not run
+     - 5,400.9 (synthesis); SLVT 32.7%
+     - 4229eaa
+   * - speed-grade-trial
+     - detector (release 1.4's RTL at 833 ps)
+     - routed, sign-off timing group
+     - +17.1 (sign-off +24.8)
+     - 0
+     - +5.2 (sign-off +2.2)
+     - not read
+     - not run
+     - 1,445.1 (synthesis)
+     - 4229eaa
+   * - speed-grade-trial
+     - cca_top (release 1.4's RTL at 833 ps)
+     - routed
+     - +182.3
+     - 0
+     - +10.0
+     - not read
+     - not run
+     - 377.2 (synthesis)
+     - 4229eaa
+   * - release-2.0
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - +48.1 (sign-off +48.2)
+     - 0
+     - +5.2 (sign-off +5.3)
+     - not read
+     - 0
+     - 3,841.7 (with 240 spare cells)
+     - 5520b39
+   * - release-2.0
+     - detector
+     - whole sign-off, SIGNOFF PASS
+     - +30.0 (sign-off +29.9)
+     - 0
+     - +5.5 (sign-off +5.5)
+     - 39 after the repair's incremental route, routed again
+     - 0
+     - 1,771.4 (with 100 spare cells)
+     - 5520b39
+   * - release-2.0
+     - cca_top
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc
+     - +81.4 (sign-off +81.4; flat +30.0)
+     - 0
+     - +12.3 (sign-off +12.2; flat +5.2)
+     - not read
+     - M4.W.3 5,380 on the SRAMs
+     - 691.3 (own logic, with 60 spare cells)
+     - 5520b39

@@ -6,118 +6,108 @@ a 16-branch polyphase filter bank and a 16-point FFT into sixteen 20 MHz
 subchannels. Per subchannel, a short-training-field correlator (lag 16,
 window 32) and a 4 us energy integrator feed a detector, which reports a
 52-bit CCA word (packet-detect and energy-detect busy, the puncturing bitmap
-and primary 20/40/80/160 busy) once per FFT frame. The block runs at
-1.0625 GHz in ASAP7, with an APB register file on a 100 MHz clock, memory
-BIST on all 24 SRAMs and full scan. It has two hardened partitions,
+and primary 20/40/80/160 busy) once per FFT frame. Release 2.0 runs at
+1.2 GHz (833 ps) in ASAP7, with an APB register file on a 100 MHz clock,
+memory BIST on all 24 SRAMs and full scan. Releases 1.0 to 1.4 are the
+1.0625 GHz grade of the same block. It has two hardened partitions,
 `channelizer` (four instances) and `detector`, under the top `cca_top`.
 
 ![cca_top routed](doc/images/cca_top_routed.png)
 
-The top as routed in the release 1.4 run: four channelizers in a row along
+The top as routed in the release 2.0 run: four channelizers in a row along
 the south edge under their chain pins, the detector in the north band with
 the metric buses entering its south edge, and the PLL keep-out on the east
 edge, which only the M8 and M9 supply straps cross.
 
 ## Status
 
-The layouts and figures are those of **release 1.4**, from one `make
-signoff` of a fresh clone of 8d5c55c and `make eco-handoff` of the same
-clone brought to 660196a, whose change after 8d5c55c is in the hand-off's
-read-back alone (`runs/release-1.4.rst`). Release 1.4 is a metal-only ECO
-on release 1.3's routed detector and top, which `make signoff` rebuilds
-first from release 1.3's RTL: at the detector's ports, frames before the
-first configuration after a core reset now leave every subchannel's state
-at its reset values, and `ID` reads 0xCCA70002 (interface specification,
-sections "Detector" and "Register file"). One spare cell in the detector
-and three at the top carry the change, no cell moved, and 5 and 8 nets were
-routed again (`runs/metal-eco.rst`, pictures in `doc/images/*_eco.png`).
+The layouts and figures are those of **release 2.0**, from one `make
+signoff` of a fresh clone of 5520b39 and `make handoff` of the same clone
+(`runs/release-2.0.rst`). Release 2.0 is the 1.2 GHz grade of release 1.4:
+the same function, registers, outlines, pin sides and partition places,
+every level laid out again from the RTL at 833 ps. The half-bin rotator's
+and the FFT twiddle's multiplies are split across their two existing stages,
+which the speed-grade trial called for (`runs/speed-grade-trial.rst`), and
+every cycle count stays.
 
-The design is **not signed off**. The channelizer ends `SIGNOFF PASS` (29
-checks), and the changed detector `SIGNOFF PASS` (29 checks, its
-`[frozen]` table against release 1.3's routed DEF and all three faults
-caught). The changed top ends `SIGNOFF OPEN`: 30 checks pass, `frozen`
-among them, and `drc` is open on its tool row in `signoff/pending`. The kit
-ships its SRAMs without layout; sign-off takes a level's own black-box SRAMs
-as their LEF pins, but not the SRAMs inside a partition's GDS at the top,
-so the top's DRC counts 5,297 M4 pads of the supply vias onto their pins
-(rule M4.W.3), all inside the 24 SRAM outlines, which `make sram-markers`
-checks. Drawing the LEF's pin shapes in the SRAM cells breaks M4.S.2 at
-the pin edges (`runs/sram-pins.rst`).
+The design is **not signed off**. The channelizer and the detector end
+`SIGNOFF PASS` (29 and 28 checks). The top ends `SIGNOFF OPEN`: 29 checks
+pass, and `drc` is open on its tool row in `signoff/pending`. The kit ships
+its SRAMs without layout; sign-off takes a level's own black-box SRAMs as
+their LEF pins, but not the SRAMs inside a partition's GDS at the top, so
+the top's DRC counts 5,380 M4 pads of the supply vias onto their pins (rule
+M4.W.3), all inside the 24 SRAM outlines, which `make sram-markers` checks.
+Drawing the LEF's pin shapes in the SRAM cells breaks M4.S.2 at the pin
+edges (`runs/sram-pins.rst`). Every own check passes.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.0625 GHz (941 ps), SS, 5% OCV | sign-off setup WNS: channelizer +46.8 ps, detector +42.2 ps, top +191.4 ps; flat `func` and `bist` SS +42.1 ps, `shift` SS +267.2 ps | release-1.4 |
-| hold at SS and FF | sign-off hold WNS at FF: channelizer +5.0 ps, detector +5.6 ps, top +9.3 ps (at SS +19.7, +6.9, +30.4 ps), every mode; flat +1.8 ps at FF and +19.7 ps at SS in every mode | release-1.4 |
-| metal-only change: no cell added, removed, resized or moved | 0 in the detector and at the top; 5 and 8 nets routed again (goals 10 and 16); 1 and 3 spares taken (goals 5 and 7) | release-1.4; metal-eco |
-| spare reach after a change, one cluster used: 33 um detector, 242 um top | 23.6 um and 236.0 um; the channelizer's 24.4 um against 26 um | release-1.4; metal-eco |
-| insertion delay and skew at SS | channelizer 246.3 ps, skew 20.8 ps; detector 180.4 ps, 21.4 ps; top `clk` registers 419.2 ps, 33.4 ps; partition registers through the top 423.2 to 430.8 ps; SRAM clock pins 57.9 to 98.9 ps ahead of their registers; `pclk` 11.2 ps after `clk`, skew 26.4 ps (all 14 targets met) | release-1.4 |
-| utilization at RTL freeze: channelizer 53%, detector 58% | 53.2%, 59.1% on the floorplan, at the freeze outlines | release-1.4 |
-| die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-1.4 |
-| SLVT at most 28% of cells | 23.8% of the 108,502 function cells of the routed design (channelizer 26.2%) | release-1.4 |
-| about 128,000 cells | 98,940 synthesized at `TAPS` = 12 (4 x 21,919, 8,926 and 2,338), the nearest legal size; the planned size is corrected to it | first-synthesis; release-1.3 |
-| latency at most 160 cycles | 142 worst over the bench runs, 132 in the workload | release-1.4 |
-| one sample in three cycles | 3.00 measured | release-1.4 |
-| BIST of 24 macros under 50,000 cycles | 2,646 cycles, per-macro status over APB | release-1.4 |
-| 50 ps setup slack at every SRAM pin, BIST in place | worst +378.2 ps over 1,536 input pins, +631.7 ps over 1,264 outputs, `func` SS, flat | release-1.4 |
-| metric path in one cycle | 340 paths register to register, worst slack +498.2 ps | release-1.4 |
-| port registers of a clock within 30 ps | `clk` 7.2 ps, `pclk` 20.7 ps (flat, SS) | release-1.4 |
-| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 459-488, detector 4 x 538-566, top 3 x 289-294, spare flops on no chain; all 39 chains shift end to end on the routed netlists | release-1.4 |
-| every flop known after reset | 18,387 of 18,387 flop bits known, no control output unknown | release-1.4 |
-| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.36%, detector 0.16%, top 1.46% with the partitions loaded at their own runs' power | release-1.4 |
-| coverage 90% of lines and branches | 98.6% of lines, 96.4% of branches (top bench over all modules); the detector's benches 100.0% and 97.5% | release-1.4 |
-| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 28 of 30 and 16 of 20, detector 30 of 30 and 20 of 20 (top bench and detector simulation), top 29 of 30 and 16 of 20 | release-1.4 |
-| spare cells, about 1% of each level's cells | channelizer 240 (24 clusters), detector 100 (10), top 60 (6), 1,120 cells and 151.7 um2 counted apart from the function's 108,502; 1,116 free | release-1.4; spare-cells |
-| power | channelizer 41.78 mW, detector 2.24 mW, top 171.2 mW in all with the partitions, on the workload at TT; without the SRAMs 44.47 mW over the design | release-1.4 |
+| core clock 1.2 GHz (833 ps), SS, 5% OCV | sign-off setup WNS: channelizer +48.2 ps, detector +29.9 ps, top +81.4 ps; flat `func` and `bist` SS +30.0 ps, `shift` SS +438.0 ps | release-2.0 |
+| hold at SS and FF | sign-off hold WNS at FF: channelizer +5.3 ps, detector +5.5 ps, top +12.2 ps (at SS +19.1, +17.5, +24.3 ps), every mode; flat +5.2 ps at FF and +21.8 ps at SS in every mode | release-2.0 |
+| flow's hold repair margins at FF on sign-off's parasitics: 5 ps in the partitions, 10 ps at the top | +5.3, +5.5 and +12.2 ps | release-2.0 |
+| insertion delay and skew at SS | channelizer 249.4 ps, skew 15.9 ps; detector 187.8 ps, 18.3 ps; top `clk` registers 377.3 ps, 28.0 ps; partition registers through the top 395.3 to 402.2 ps; SRAM clock pins 50.5 to 56.3 ps ahead of their registers; `pclk` 6.7 ps ahead of `clk`, skew 9.1 ps (all 14 targets met) | release-2.0 |
+| utilization at RTL freeze: channelizer 53%, detector 58% | 54.4%, 59.1% on the floorplan, in the fixed outlines | release-2.0 |
+| die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-2.0 |
+| SLVT at most 28% of cells | 21.0% of the 111,526 function cells of the routed design (channelizer 23.2%, detector 10.3%, top 2.5%) | release-2.0 |
+| about 128,000 cells | 101,097 synthesized at `TAPS` = 12 (4 x 22,481, 8,877 and 2,296), the nearest legal size; the planned size is corrected to it | first-synthesis; release-2.0 |
+| latency at most 160 cycles | 154 cycles with the 320 Msps case paced at 1.2 GHz, 156 with two cycles of chain skew; 142 worst over the bench runs, 132 in the workload | release-2.0 |
+| one sample in three cycles | 3.00 measured | release-2.0 |
+| BIST of 24 macros under 50,000 cycles | 2,665 cycles, per-macro status over APB | release-2.0 |
+| 50 ps setup slack at every SRAM pin, BIST in place | worst +270.5 ps over 1,536 input pins, +510.0 ps over 1,264 outputs, `func` SS, flat | release-2.0 |
+| metric path in one cycle | 340 paths register to register, worst slack +368.1 ps | release-2.0 |
+| port registers of a clock within 30 ps | `clk` 11.2 ps, `pclk` 6.5 ps (flat, SS) | release-2.0 |
+| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 475-512, detector 4 x 542-567, top 3 x 285-296, spare flops on no chain; all 39 chains shift end to end on the routed netlists | release-2.0 |
+| every flop known after reset | 18,931 of 18,931 flop bits known, no control output unknown | release-2.0 |
+| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.41%, detector 0.18%, top 1.67% with the partitions loaded at their own runs' power (worst rail) | release-2.0 |
+| coverage 90% of lines and branches | 98.6% of lines, 96.4% of branches (top bench over all modules); the detector's benches 100.0% and 97.5% | release-2.0 |
+| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 27 of 30 and 16 of 20, detector 30 of 30 and 20 of 20 (top bench and detector simulation), top 28 of 30 and 16 of 20 | release-2.0 |
+| spare cells, about 1% of each level's cells | channelizer 240 (24 clusters), detector 100 (10), top 60 (6), all free; every point within 24.4, 19.7 and 138.4 um of a spare of each kind (targets 26, 22 and 150 um) | release-2.0 |
+| power | channelizer 47.67 mW, detector 2.56 mW, top 195.3 mW in all with the partitions, on the workload at TT; without the SRAMs 52.47 mW over the design | release-2.0 |
 
 Open and thin points:
 
 - `drc` at the top, the tool item above.
-- Hold at FF is the repair margins (5 ps in the partitions, 10 ps at the
-  top, derived in the specification), met on the router's extraction. On
-  sign-off's, the top reads 9.3 ps in `func` and 9.0 ps in `shift`, and flat
-  hold at FF is +1.8 ps, on the top's report outputs.
-- The base levels' stages, and the routed timing stage that the changed
-  levels share with them, still extract with the router, which reads about
-  a tenth more wire capacitance than sign-off (`runs/flow-signoff-gap.rst`),
-  so the partitions' Liberty views and the flow's routed reports read it.
-  The change itself, the flat timing and the hand-off read sign-off's.
-- The top's change takes its spares from the north-east cluster, about
-  145 um from the read data, which costs the read path 197 ps of its
-  `shift` setup at SS (+317.7 ps left); the nearest cluster lies on the
-  core clock's trunk. The top's spares reach 236 um at most now, and 1% of
-  its own cells gives only six clusters (design review S8).
-- The ECO stage checks neither slew nor capacitance; sign-off's
-  `electrical` judged them.
-- The detector's placed utilization is 64.1% (sign-off), because the
-  functional change of release 1.2 added its logic inside the freeze
-  outline.
-- The top's clock tree follows its placement by some tens of picoseconds
-  from one layout to the next (`runs/top-clock-tree.rst`); release 1.4
-  keeps release 1.3's, which meets the insertion targets with 19 to 31 ps to
-  spare.
-- Sign-off's mutants at the top use the top bench alone, so the top's
-  survivor in the state registers' ed bit, which the detector simulation's
-  `reset_kept` catches, still counts as a survivor there.
+- `make hold-buffers` counts 31 of the top's 700 hold buffers as unneeded
+  by its 10 ps margin on placement parasitics. They come from the 2 ps
+  that the top's routed ECO stage repairs beyond the margin, because the
+  flow and sign-off pick the port budgets' reference register 1.1 ps apart
+  (specification, section "Hold repair margin").
+- Flat timing takes the top's port budgets from sign-off's resolved
+  constraints. With the top's SDC resolved on the flat design, the report
+  outputs fail hold at FF by 15.7 ps (21.6 ps in `shift`), because the
+  reference register then lies in a channelizer. A chip that times the
+  block flat must load the resolved constraints (`doc/integration.rst`).
+- The report pins lie 56.6 um further east than in release 1.4, still over
+  the detector on the north edge, where the pin placer put them.
+- Sign-off's mutants keep three survivors in the changed RTL: two that
+  change no rounded bit (`make products-equivalent` proves it) and the
+  rotator's result gate held open, which the products bench catches
+  (`make products-sim-fault`) but sign-off's mutants, which run the top
+  bench alone, do not. The detector's ed-bit survivor is release 1.4's.
+- The detector's placed utilization is 66.0% (sign-off), with its 764 hold
+  buffers in the freeze outline.
 - The SRAM figures rest on the kit's abstract, typical-only SRAM views
   (derated by 10%), so they are estimates.
 
-Figures come from the release 1.4 run unless the run column names another
+Figures come from the release 2.0 run unless the run column names another
 record in `runs/`. RTL freeze is declared at commit 8379c36, and the
-outlines that the utilization targets then gave are 65.34 x 164.16 um for
-the channelizer and 113.67 x 23.76 um for the detector; the die is 371.09 x
-231.12 um (85,767 um2, 1.61 : 1). The RTL has changed twice since, for the
-functional change of release 1.2 and for release 1.4's, each with its
-review (specification, section "RTL change after the freeze").
+outlines that the utilization targets then gave, 65.34 x 164.16 um for the
+channelizer and 113.67 x 23.76 um for the detector, are fixed from release
+2.0 on; the die is 371.09 x 231.12 um (85,767 um2, 1.61 : 1). The RTL has
+changed three times since, for the functional change of release 1.2,
+release 1.4's and release 2.0's, each with its review (specification,
+section "RTL change after the freeze").
 
 ## Releases
 
-| release | commit (tag) | built from | record |
-|---|---|---|---|
-| 1.4 | the commit that adds `runs/release-1.4.rst` (`v1.4`) | 8d5c55c | `runs/release-1.4.rst` |
-| 1.3 | 77da6d8 (`v1.3`) | a39d270 | `runs/release-1.3.rst` |
-| 1.2 | a8e9510 (`v1.2`) | 4adf087 | `runs/release-1.2.rst` |
-| 1.1 | abd3125 (`v1.1`) | 8b6c318 | `runs/release-1.1.rst` |
-| 1.0 | 72e00eb (`v1.0`) | 1d800e5 | `runs/release-1.0.rst` |
+| release | clock | commit (tag) | built from | record |
+|---|---|---|---|---|
+| 2.0 | 1.2 GHz | the commit that adds `runs/release-2.0.rst` (`v2.0`) | 5520b39 | `runs/release-2.0.rst` |
+| 1.4 | 1.0625 GHz | e037dce (`v1.4`) | 8d5c55c | `runs/release-1.4.rst` |
+| 1.3 | 1.0625 GHz | 77da6d8 (`v1.3`) | a39d270 | `runs/release-1.3.rst` |
+| 1.2 | 1.0625 GHz | a8e9510 (`v1.2`) | 4adf087 | `runs/release-1.2.rst` |
+| 1.1 | 1.0625 GHz | abd3125 (`v1.1`) | 8b6c318 | `runs/release-1.1.rst` |
+| 1.0 | 1.0625 GHz | 72e00eb (`v1.0`) | 1d800e5 | `runs/release-1.0.rst` |
 
 A fresh clone has no tags, so each release is named by its commit; the tags
 mark the same commits where they exist. Each release rebuilds from a clone
@@ -125,27 +115,22 @@ checked out at its commit, with an empty build folder:
 
     git clone ... cca && cd cca && git checkout COMMIT
     make -k -j3 signoff THREADS=8 SIGNOFF_JOBS=7
-    make handoff THREADS=8        # releases 1.0 to 1.3
+    make handoff THREADS=8        # releases 1.0 to 1.3 and 2.0
     make eco-handoff THREADS=8    # release 1.4
 
-Releases 1.0 to 1.3 rebuild with their own sources: at release 1.2, `make
-signoff` rebuilds release 1.1's databases, applies the ECO's patches in
-`eco/` to a copy of them and lays out the ECO, which main no longer holds.
-At release 1.4 the base levels build from release 1.3's RTL, which is the
-tree's with the two fault patches `tests/faults/state_before_configuration.patch`
-and `tests/faults/id_revision.patch` applied in `build/base`, and their
-netlists and DEFs equal those of release 1.3's release run. The layout
-stages keep their thread count in their hashes, so a rebuild at 8 threads
-repeats a release's layouts.
+Releases 1.0 to 1.4 rebuild with their own sources: at release 1.2, `make
+signoff` rebuilds release 1.1's databases and lays out the ECO from the
+patches in `eco/`, and at release 1.4 it builds release 1.3's levels from
+release 1.3's RTL and makes the metal-only change on them. Main holds
+neither flow any more. The layout stages keep their thread count in their
+hashes, so a rebuild at 8 threads repeats a release's layouts.
 
-Release 1.4 against 1.3 (`runs/release-1.4.rst`): the change in `rtl/`,
-with a design review (rows V1 to V11) and eight new detector cases, six of
-which fail on release 1.3's RTL; the change made on the metal layers alone
-in `eco/eco.mk` and `flow/metal_eco*.tcl`; the flow's 17.1 ps setup gap to
-sign-off in the detector traced to the router's timer and extraction and
-closed where the base allows (`runs/flow-signoff-gap.rst`); the top's
-`shift` setup at SS from +514.7 to +317.7 ps, every other slack within
-0.1 ps.
+Release 2.0 against 1.4 (`runs/release-2.0.rst`): setup at SS within
+1.4 ps in the channelizer and 12.3 ps lower in the detector at a period
+108 ps shorter; the top's setup 110 ps lower and its `shift` setup 166 ps
+higher; the top's hold at FF from +9.3 to +12.2 ps; SLVT from 23.8% to
+21.0%; power 14% higher with the clock; a design review of the RTL change
+(rows G1 to G6).
 
 ## Layout of the repository
 
@@ -173,35 +158,41 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the detector's own simulation and its fault runs,
-the functional sign-off checks (lock, design, bench, mutants) at every
-level, the channelizer's flow through placement with its checks, the
-floorplan and scan check, the equivalence proof of the placed channelizer
-and the early sign-off of every level, and ends with a count of passed and
-failed steps. At the release 1.4 build commit (8d5c55c) it passed 12 of
-12 steps in 1,012 s in a fresh clone with an empty `HOME`, through
-`.ci/run`, beside the release run; the channelizer's functional checks
-with their mutants took the longest at 1,011 s, and the detector's, which
-now run the detector simulation as a second bench, 908 s. At the release
-1.3 commit (77da6d8) it had taken 1,065 s (`runs/ci-lanes.rst`).
+the 1.2 GHz latency runs, the rotator and twiddle products bench with its
+mutants and the rounding proof, the functional sign-off checks (lock,
+design, bench, mutants) at every level, the channelizer's flow through
+placement with its checks, the floorplan and scan check, the equivalence
+proof of the placed channelizer and the early sign-off of every level, and
+ends with a count of passed and failed steps. At the release 2.0 build commit
+(5520b39) it passed 14 of 14 steps in 1,103 s in a fresh clone with an
+empty `HOME`, through `.ci/run`, beside the release run, within the
+20-minute aim; the channelizer's functional checks with their mutants took
+the longest at 1,100 s. At the release 1.4 build commit (8d5c55c) it had
+taken 1,012 s (`runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
 simulations), `make detector-sim` and `make detector-sim-fault` (the
 detector alone at its ports, and the same run with each class of
-expectation made wrong, which must fail), `make floorplan-check`, `make signoff` (every level from a
-clean checkout to GDS, the metal-only ECO, the whole sign-off runs, flat
-timing, the targets, the clock targets, the spare cells, the simulations,
-the SRAM marker check and the power split, the last six on the changed
-design in `build/eco/view`), `make eco-layout` and `make eco-images` (the
-change alone, and pictures of its areas), `make eco-handoff` (the hand-off
-of the changed design, into `build/eco/view/build/handoff`), `make handoff` (the top's GDS, the partitions' LEF and Liberty,
-netlists, parasitics, constraints, the resolved constraints and documents
-in `build/handoff`, checked and listed in its `manifest.txt`; see
-`runs/handoff.rst`), `make clock-report` and `make clock-targets` (each
-routed level's clock tree, insertion delay and skew), `make power-split`
-(each level's sign-off power by kind of cell, after `make signoff`),
-`make hold-buffers` (the hold buffers by the class of path that they fix)
-and `make spares` (each routed level's spare cells by kind and their reach,
-`SPARE_LEVELS` to choose the levels; `make spares-fault` shows it failing;
-`make eco-spares` judges the changed levels against the ECO's targets, and
-`make spares-one-cluster` measures the reach with one cluster taken out).
+expectation made wrong, which must fail), `make latency-1200` and `make
+latency-1200-fault` (the top bench's 320 Msps case paced at 1.2 GHz
+against the 160-cycle bound, and against 150, which must fail), `make
+products-sim`, `make products-sim-fault` and `make products-equivalent`
+(the rotator and twiddle alone, the mutants that it must catch, and the
+proof that sign-off's two survivors in the split sums change no rounded
+bit), `make floorplan-check`, `make signoff` (every level from a clean
+checkout to GDS, the whole sign-off runs, then the scan-shift and reset
+simulations, flat timing, the targets, the clock targets, the spare cells,
+the latency runs, the SRAM marker check and the power split), `make
+handoff` (the top's GDS, every level's LEF and Liberty, netlists,
+parasitics, constraints, the resolved constraints and documents in
+`build/handoff`, checked and listed in its `manifest.txt`; see
+`runs/handoff.rst`), `make images` and `make doc/images/LEVEL_routed.png`
+(the pictures), `make clock-report` and `make clock-targets` (each routed
+level's clock tree, insertion delay and skew), `make power-split` (each
+level's sign-off power by kind of cell, after `make signoff`), `make
+hold-buffers` (the hold buffers by the class of path that they fix) and
+`make spares` (each routed level's spare cells by kind and their reach,
+`SPARE_LEVELS` to choose the levels; `make spares-fault` shows it failing,
+and `make spares-one-cluster` measures the reach with one cluster taken
+out).
