@@ -167,8 +167,11 @@ ends with a count of passed and failed steps. At the release 2.0 build commit
 (5520b39) it passed 14 of 14 steps in 1,103 s in a fresh clone with an
 empty `HOME`, through `.ci/run`, beside the release run, within the
 20-minute aim; the channelizer's functional checks with their mutants took
-the longest at 1,100 s. At the release 1.4 build commit (8d5c55c) it had
-taken 1,012 s (`runs/ci-lanes.rst`).
+the longest at 1,100 s. At the release 2.0 record commit (3f5b6d7), whose
+products step proves the rounding with the equivalence checker, it passed
+14 of 14 in 1,139 s, 61 s inside the aim, and the channelizer's functional
+checks took 1,137 s. At the release 1.4 build commit (8d5c55c) it had taken
+1,012 s (`runs/ci-lanes.rst`).
 
 Other targets: `make place` (every level through placement), `make
 scan-shift` and `make reset-x` (the scan-shift and four-state reset
