@@ -1,7 +1,8 @@
 # SYNCHRONIZER INPUTS
-set core_synchronizers [get_pins {u_config_crossing.u_receiving_sync.stage1*/D u_bist_start_crossing.u_receiving_sync.stage1*/D}]
+set core_synchronizers [get_pins {u_config_crossing.u_receiving_sync.stage1*/D u_bist_start_crossing.u_receiving_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
 set apb_synchronizers [get_pins {u_config_crossing.u_sending_sync.stage1*/D u_bist_start_crossing.u_sending_sync.stage1*/D u_status_crossing.u_flag_sync.stage1*/D}]
-# The configuration and BIST start requests reach their first stages within one core
+# The configuration and BIST start requests, and the synchronized APB reset that clears the
+# aligner's sets together with the core reset, reach their first stages within one core
 # period, which leaves each synchronizer its full settling time.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to $core_synchronizers
 # The acknowledges and the status flags reach their first stages in PCLK within the same

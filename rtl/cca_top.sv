@@ -39,14 +39,22 @@ module cca_top (
   // Core reset registers: channelizers 0 to 3, the detector, and the top's own logic.
   logic [5:0] core_reset_n;
   logic       top_reset_n;
+  // verilator lint_off UNUSEDSIGNAL
+  logic       core_synchronized_n;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       apb_synchronized_n;
+  logic       apb_registered_n;
   logic       apb_reset_n;
+  logic       apb_reset_in_core_n;
+  logic       pairing_reset_n;
 
   reset_synchronizer #(
     .OUTPUTS (6)
   ) u_core_reset (
-    .clk         (clk),
-    .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_n)
+    .clk            (clk),
+    .reset_in_n     (rst_n),
+    .synchronized_n (core_synchronized_n),
+    .reset_out_n    (core_reset_n)
   );
 
   assign top_reset_n = core_reset_n[5];
@@ -54,10 +62,27 @@ module cca_top (
   reset_synchronizer #(
     .OUTPUTS (1)
   ) u_apb_reset (
-    .clk         (pclk),
-    .reset_in_n  (presetn),
-    .reset_out_n (apb_reset_n)
+    .clk            (pclk),
+    .reset_in_n     (presetn),
+    .synchronized_n (apb_synchronized_n),
+    .reset_out_n    (apb_registered_n)
   );
+
+  // The PCLK side, the APB port's ready included, is in reset from the edge after the
+  // synchronizer first shows presetn low until the register file's own reset register has
+  // ended, so that the port and the logic behind it never disagree.
+  assign apb_reset_n = apb_synchronized_n && apb_registered_n;
+
+  // The aligner's set timing is cleared only while both resets act, as at power-up.
+  synchronizer #(
+    .WIDTH (1)
+  ) u_apb_reset_sync (
+    .clk      (clk),
+    .async_in (apb_synchronized_n),
+    .sync_out (apb_reset_in_core_n)
+  );
+
+  assign pairing_reset_n = top_reset_n || apb_reset_in_core_n;
 
   // CORE STATE
 
@@ -136,18 +161,20 @@ module cca_top (
   logic            aligner_error;
 
   input_aligner u_aligner (
-    .clk           (clk),
-    .reset_n       (top_reset_n),
-    .test_enable   (scan_en),
-    .accepting     (core_ready && !bist_mode_registered),
-    .chain_mask    (chain_mask),
-    .sample_valid  (sample_valid),
-    .sample_i      (sample_i),
-    .sample_q      (sample_q),
-    .release_valid (release_valid),
-    .release_i     (release_i),
-    .release_q     (release_q),
-    .align_error   (aligner_error)
+    .clk             (clk),
+    .pairing_reset_n (pairing_reset_n),
+    .reset_n         (top_reset_n),
+    .test_enable     (scan_en),
+    .accepting       (core_ready && !bist_mode_registered),
+    .configured      (core_configured),
+    .chain_mask      (chain_mask),
+    .sample_valid    (sample_valid),
+    .sample_i        (sample_i),
+    .sample_q        (sample_q),
+    .release_valid   (release_valid),
+    .release_i       (release_i),
+    .release_q       (release_q),
+    .align_error     (aligner_error)
   );
 
   // CHANNELIZERS

@@ -1,9 +1,11 @@
-// Two-deep buffer per chain that releases the enabled chains' samples together.
+// Two-deep buffer per chain that releases the member chains' samples together.
 module input_aligner (
   input  logic            clk,
+  input  logic            pairing_reset_n,
   input  logic            reset_n,
   input  logic            test_enable,
   input  logic            accepting,
+  input  logic            configured,
   input  logic [3:0]      chain_mask,
   input  logic [3:0]      sample_valid,
   input  logic [3:0][9:0] sample_i,
@@ -14,12 +16,34 @@ module input_aligner (
   output logic            align_error
 );
 
+  // PAIRING STATE
+
+  // Sets are formed whether or not the core takes them, so the set timing holds through a core
+  // reset, an APB reset, BIST and the cycles before the core is ready. Only both resets together,
+  // as at power-up, clear it. Until a configuration has arrived after a core reset, the mask
+  // that the aligner had stays.
+  logic [3:0] mask;
+  logic [3:0] mask_kept;
+  logic [3:0] member;
+
+  assign mask = configured ? chain_mask : mask_kept;
+
+  always_ff @(posedge clk) begin
+    if (!pairing_reset_n)
+      mask_kept <= 4'b0000;
+    else
+      mask_kept <= mask;
+  end
+
   // BUFFER STATE
 
   logic [3:0][1:0][19:0] entry;
   logic [3:0][1:0][1:0]  age;
   logic [3:0][1:0]       count;
   logic [3:0]            holding;
+  logic [3:0]            current;
+  logic [3:0]            held;
+  logic [3:0]            joining;
   logic [3:0]            push;
   logic [3:0]            pop;
   logic [3:0]            stale;
@@ -27,30 +51,62 @@ module input_aligner (
 
   for (genvar c = 0; c < 4; c++) begin : g_status
     assign holding[c] = count[c] != 2'd0;
-    assign push[c]    = accepting && chain_mask[c] && sample_valid[c];
-    assign stale[c]   = chain_mask[c] && holding[c] && age[c][0] >= 2'd2;
+    assign current[c] = mask[c] && member[c];
+    assign held[c]    = current[c] && holding[c];
+    assign push[c]    = sample_valid[c] && (current[c] || joining[c]);
+    assign stale[c]   = held[c] && age[c][0] >= 2'd2;
+  end
+
+  // JOINING
+
+  // A chain whose mask bit is set joins at a set boundary, with its first sample that arrives
+  // when the members hold nothing, or hold a set whose oldest sample came in the cycle before
+  // (the chain then joins that set and holds its release for a cycle), or hold an older set that
+  // leaves in this cycle (the chain then starts the next set). Its samples before that are
+  // dropped. A joining chain is thus taken to lead its set or to lag it by at most one cycle.
+  logic       members_hold;
+  logic       members_fresh;
+  logic       members_complete;
+  logic       members_release;
+  logic       join_open;
+  logic       join_into_set;
+  logic [1:0] since_release;
+
+  assign members_hold     = |held;
+  assign members_fresh    = (held & {age[3][0] != 2'd0, age[2][0] != 2'd0, age[1][0] != 2'd0, age[0][0] != 2'd0}) == 4'b0000;
+  assign members_complete = current != 4'b0000 && (holding | ~current) == 4'b1111;
+  assign members_release  = members_complete && since_release == 2'd2;
+  assign join_into_set    = members_hold && members_fresh;
+  assign join_open        = !members_hold || join_into_set || members_release;
+
+  for (genvar c = 0; c < 4; c++) begin : g_join
+    assign joining[c] = mask[c] && !member[c] && sample_valid[c] && join_open;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pairing_reset_n)
+      member <= 4'b0000;
+    else
+      member <= mask & (member | joining);
   end
 
   // RELEASE AND DROP
 
-  // A set waits for every enabled chain and for three cycles since the last set. A head sample
-  // in its third cycle with another enabled chain still empty is beyond the tolerated skew.
-  logic [1:0] since_release;
-  logic       complete;
-  logic       release_set;
-  logic       skew_drop;
+  // A set waits for every member and for three cycles since the last set. A head sample in its
+  // third cycle with another member still empty is beyond the tolerated skew.
+  logic release_set;
+  logic skew_drop;
 
-  assign complete    = chain_mask != 4'b0000 && (holding | ~chain_mask) == 4'b1111;
-  assign release_set = complete && since_release == 2'd2;
-  assign skew_drop   = |stale && |(chain_mask & ~holding);
+  assign release_set = members_release && !(join_into_set && |joining);
+  assign skew_drop   = |stale && |(current & ~holding);
 
   for (genvar c = 0; c < 4; c++) begin : g_pop
-    assign pop[c]      = chain_mask[c] && holding[c] && (release_set || skew_drop);
+    assign pop[c]      = held[c] && (release_set || skew_drop);
     assign overflow[c] = push[c] && count[c] == 2'd2 && !pop[c];
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!pairing_reset_n)
       since_release <= 2'd2;
     else if (release_set)
       since_release <= 2'd0;
@@ -58,10 +114,11 @@ module input_aligner (
       since_release <= since_release + 2'd1;
   end
 
+  // The error counts only what happens while the core takes samples.
   always_ff @(posedge clk) begin
     if (!reset_n)
       align_error <= 1'b0;
-    else if (skew_drop || |overflow)
+    else if (accepting && (skew_drop || |overflow))
       align_error <= 1'b1;
   end
 
@@ -77,7 +134,7 @@ module input_aligner (
     assign tail_age = (age[c][1] == 2'd3) ? 2'd3 : age[c][1] + 2'd1;
 
     always_ff @(posedge clk) begin
-      if (!reset_n || !chain_mask[c]) begin
+      if (!pairing_reset_n || !mask[c]) begin
         count[c] <= 2'd0;
       end else if (push[c] && !pop[c] && count[c] != 2'd2) begin
         count[c] <= count[c] + 2'd1;
@@ -87,7 +144,7 @@ module input_aligner (
     end
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!pairing_reset_n) begin
         entry[c][0] <= '0;
         entry[c][1] <= '0;
         age[c][0]   <= 2'd0;
@@ -122,7 +179,13 @@ module input_aligner (
 
   // RELEASE REGISTERS
 
-  // One group beside each channelizer. Disabled chains send zero, so every channelizer stays in step.
+  // One group beside each channelizer. The core takes the sets released while it accepts samples;
+  // the others are dropped whole. Chains outside the set send zero, so every channelizer stays in
+  // step.
+  logic forward;
+
+  assign forward = release_set && accepting;
+
   for (genvar c = 0; c < 4; c++) begin : g_release
     logic       release_clock;
     logic [9:0] outgoing_i;
@@ -130,7 +193,7 @@ module input_aligner (
 
     clock_gate u_release_gate (
       .clk         (clk),
-      .enable      (release_set),
+      .enable      (forward),
       .test_enable (test_enable),
       .gated_clk   (release_clock)
     );
@@ -139,11 +202,11 @@ module input_aligner (
       if (!reset_n)
         release_valid[c] <= 1'b0;
       else
-        release_valid[c] <= release_set;
+        release_valid[c] <= forward;
     end
 
     always_ff @(posedge release_clock) begin
-      if (chain_mask[c]) begin
+      if (current[c]) begin
         outgoing_i <= entry[c][0][19:10];
         outgoing_q <= entry[c][0][9:0];
       end else begin

@@ -43,7 +43,7 @@ module register_file (
 
   // ACCESS
 
-  // The ready output is the reset register itself, so a transfer waits out an APB reset.
+  // The ready output is the PCLK side's reset itself, so a transfer waits out an APB reset.
   logic [9:0] word;
   logic       mapped;
   logic       access;
@@ -97,7 +97,7 @@ module register_file (
   always_comb begin
     apb_prdata = '0;
     case (word)
-      ID:           apb_prdata = 32'hCCA7_0002;
+      ID:           apb_prdata = 32'hCCA7_0003;
       CHAIN_MASK:   apb_prdata[3:0] = chain_mask;
       PD_THRESHOLD: apb_prdata[15:0] = pd_threshold;
       POWER_FLOOR:  apb_prdata[21:0] = power_floor;

@@ -4,10 +4,9 @@ module reset_synchronizer #(
 ) (
   input  logic               clk,
   input  logic               reset_in_n,
+  output logic               synchronized_n,
   output logic [OUTPUTS-1:0] reset_out_n
 );
-
-  logic synchronized_n;
 
   synchronizer #(
     .WIDTH (1)

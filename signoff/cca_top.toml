@@ -88,6 +88,11 @@ reason = "the configuration and BIST start requests enter clk each through a two
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb_reset.u_synchronizer.stage2*"]
+reason = "the APB reset, as its PCLK synchronizer gives it, enters clk through a two-flop synchronizer, where it clears the aligner's sets only while the core reset acts too"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_config_crossing.acknowledge*", "u_config_crossing.wanted*", "u_bist_start_crossing.acknowledge*"]
 reason = "the acknowledges and the core's request for the configuration enter PCLK each through a two-flop synchronizer"
 
