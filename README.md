@@ -121,8 +121,12 @@ checked out at its commit, with an empty build folder:
 Releases 1.0 to 1.4 rebuild with their own sources: at release 1.2, `make
 signoff` rebuilds release 1.1's databases and lays out the ECO from the
 patches in `eco/`, and at release 1.4 it builds release 1.3's levels from
-release 1.3's RTL and makes the metal-only change on them. Main holds
-neither flow any more. The layout stages keep their thread count in their
+release 1.3's RTL and makes the metal-only change on them. Main's build
+and CI use neither flow. Their scripts and patches stay in
+`eco/release-1.2/` and `eco/release-1.4/`, under the paths that they had
+in the tree, and run only at the commits that built those releases: 4adf087
+for release 1.2's functional ECO and 8d5c55c for release 1.4's metal-only
+change. The layout stages keep their thread count in their
 hashes, so a rebuild at 8 threads repeats a release's layouts.
 
 Release 2.0 against 1.4 (`runs/release-2.0.rst`): setup at SS within
