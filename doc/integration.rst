@@ -227,7 +227,9 @@ Clocks
      - 10 ns, the same tester clock as ``clk``, in phase
 
 Uncertainty is 28 ps for setup and 8 ps for hold on both clocks in every
-mode. ``pclk`` reaches only the top's APB logic in the north band.
+mode. ``pclk`` reaches only the top's APB logic in the north band. ``pclk``
+may stop between APB transfers. The core keeps its configuration and runs
+on, and ``STATUS`` follows once ``pclk`` runs again.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers. The block's insertion delay is therefore not part of the budget,
@@ -399,29 +401,49 @@ Resets
      - ``clk``
      - ``u_core_reset``, two flops, six outputs
      - each channelizer and the detector (one register stage at each
-       partition's ``rst_n``), the aligner, the BIST controller and
-       pipelines, the report register and the core side of the crossings
+       partition's ``rst_n``), the aligner's release registers and error
+       flag, the BIST controller and pipelines, the report register and the
+       core side of the crossings
    * - ``presetn``
      - ``pclk``
      - ``u_apb_reset``, two flops
-     - the register file and the APB side of the crossings
+     - the register file and the APB side of the crossings, from the
+       synchronizer's output until the register stage behind it has ended
+   * - ``rst_n`` and ``presetn`` together
+     - ``clk``
+     - ``u_apb_reset_sync``, two more flops for the synchronized
+       ``presetn``
+     - the aligner's members, buffers, mask and set timing
 
-Both resets are active low and may be asserted and released at any time.
-Each must span at least two rising edges of its own clock. They are
-independent of each other, and a reset of one domain alone does the
-following, as the interface specification gives in its section "Reset
-behaviour":
+Both resets are active low. Each must span at least two rising edges of its
+own clock. At power-up, ``rst_n`` rises only after ``presetn`` has been low at
+three rising edges of ``pclk``, because the ``pclk`` side has no defined state
+until its synchronized reset has acted. After that the resets may be asserted
+and released at any time and independently of each other, and a reset of
+one domain alone does the following, as the interface specification gives
+in its section "Reset behaviour":
 
 - ``rst_n`` alone clears the datapath, the detector, the BIST controller and
   collars, the report registers and the status flags, and zero-fills the
   memories. The register file keeps its contents, and the core requests the
-  whole configuration again when the reset ends. Chain samples are dropped
-  until ``STATUS`` bit 0 is set, at most 300 ``clk`` plus 10 ``pclk`` cycles
-  after ``rst_n`` rises, and ``cca_valid`` stays low until then.
+  whole configuration again when the reset ends. The aligner keeps its sets,
+  and the sets released before ``STATUS`` bit 0 is set, at most 300 ``clk``
+  plus 10 ``pclk`` cycles after ``rst_n`` rises, are dropped whole.
+  ``cca_valid`` stays low until then.
 - ``presetn`` alone returns the register file to its defaults. ``apb_pready``
-  is low while it lasts, so no APB transfer is accepted and the master
-  waits. When it ends, the defaults are transferred to the core, which keeps
-  running, and the detector applies them at its next frame boundary.
+  is low from the third rising ``pclk`` edge with ``presetn`` low through the
+  third edge after the last one, while the register file is in reset, and the
+  master waits. A transfer still waiting then completes on the register file
+  out of reset. A write that completes at one of the first two edges with
+  ``presetn`` low is taken before the reset acts, and the reset then returns
+  the register to its default. When the reset ends, the defaults are
+  transferred to the core, which keeps running, and the detector applies them
+  at its next frame boundary. The aligner keeps its sets.
+
+Only both resets together, as at power-up, clear the aligner's sets, so that
+the chains join again by the rules of the interface specification's section
+"Input aligner". A scan shift must therefore be followed by both resets
+together before functional traffic.
 
 A configuration handshake cut by either reset restarts from the side that
 was reset. The testbench runs ``core_reset`` and ``apb_reset`` apply each
@@ -541,7 +563,10 @@ gives the macro, collar, word range and fail bit of each SRAM. Over APB:
    while a run is in progress, or while the core is in reset or
    initializing is ignored.
 3. Poll ``BIST_STATUS`` (0x024) until bit 1 (done) is set. Bit 0 shows the
-   run while it lasts, and bit 2 is set at done if any memory failed.
+   run while it lasts, and bit 2 is set at done if any memory failed. After
+   a start without a core reset since the last run, first poll until done
+   reads clear, because the earlier run's result stays visible for a few
+   cycles after the start (interface specification, section "BIST").
 4. Read ``BIST_FAIL`` (0x028). Bit n is 1 when memory n failed. It reads
    zero until done is set.
 5. Pulse ``rst_n`` before functional traffic, with ``bist_mode`` at 0.
