@@ -83,7 +83,8 @@
       "apb_reset": "+test=apb_reset",
       "skew": "+test=skew",
       "fullscale": "+test=fullscale",
-      "precision": "+test=precision"
+      "precision": "+test=precision",
+      "chain_start_apb_reset": "+test=aligner_ready,aligner_join,apb_reset_edges"
     }
   },
   "spec": "doc/specification.rst",

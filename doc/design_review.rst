@@ -641,3 +641,85 @@ valid is low. The products bench, which drives the rotator and the twiddle
 alone and checks that their outputs hold between samples, catches it
 (``make products-sim-fault``). Sign-off's own mutation run still counts it,
 since that run uses the top bench.
+
+Release 2.1
+-----------
+
+Release 2.1 mends two defects of the top's own logic that were found
+against the interface specification and the requirements after release
+2.0. The rows give each case as it failed on release 2.0's RTL, the mend
+and the test that fails on release 2.0's RTL and passes on this one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A core reset released in traffic with two cycles of chain skew
+       (chains 0 and 1 send sample k in cycle t, chains 2 and 3 in t + 2,
+       at 320 Msps). When the core turned ready between t and t + 2, chains
+       2 and 3's sample k paired with chains 0 and 1's sample k + 1, every
+       later set paired the same way, and the next pause dropped the odd
+       sample and set the alignment error until the next core reset.
+     - high
+     - Adopted. The aligner forms its sets at all times and keeps them
+       through either reset alone, and the core takes only the sets
+       released while it is ready, so its first set is whole (interface
+       specification, section "Input aligner").
+     - ``aligner_ready`` in the top bench, and the model's aligner tests.
+   * - H2
+     - ``CHAIN_MASK`` written back to 0xF in traffic, with the chain in
+       step with the others or one cycle ahead of them. When the new mask
+       reached the aligner inside a set, the set waited for the new chain,
+       aged out and set the alignment error, or took the chain's next
+       sample one sample off.
+     - high
+     - Adopted. A chain whose mask bit is set joins at a set boundary and
+       is taken to lead the set or lag it by at most one cycle. A chain
+       that lags by two cycles at a spacing of three or four can't be told
+       from one that leads, joins one set late, and the next pause sets
+       the error. The interface specification says so.
+     - ``aligner_join`` in the top bench (chains in step and one cycle
+       ahead, at one sample in three cycles and at 320 Msps), and the
+       model's aligner tests, which also show the late join of a chain
+       two cycles behind.
+   * - H3
+     - An APB write with its access phase at the first edge after a reset
+       of two edges was acknowledged, and the register file's reset, three
+       edges behind ``presetn``, then cleared it. Row S6 had recorded the
+       wait through an APB reset as fixed, and it held only while the
+       synchronized reset lasted.
+     - high
+     - Adopted. ``apb_pready`` and the whole ``pclk`` side are in reset
+       from the edge after the synchronizer shows ``presetn`` low until the
+       register file's own reset register has ended. A transfer that
+       completes at one of the first two edges with ``presetn`` low is
+       taken before the reset acts, because ``presetn`` is asynchronous and
+       reaches only its synchronizer, and the reset then clears it. The
+       interface specification says so.
+     - ``apb_reset_edges`` in the top bench: resets of two to five edges,
+       with a write whose access phase falls on each edge from before the
+       reset to after it, and a read-back.
+   * - H4
+     - After a scan shift, a core reset alone or an APB reset alone would
+       leave the aligner's shifted sets in place.
+     - low
+     - Specification statement: both resets together follow a scan shift
+       (interface specification, section "Top-level ports").
+     - Sign-off's gate-level runs, which start from random and all-one
+       states and apply both resets together.
+   * - H5
+     - The power-up order of the two resets was not stated, and the
+       ``pclk`` side holds its power-up state until its synchronized reset
+       has acted.
+     - medium
+     - Specification statement: at power-up ``rst_n`` rises only after
+       ``presetn`` has been low at three rising ``pclk`` edges.
+     - None in the benches. A simulation of the top with the request flop
+       forced to 1 at power-up issued words with ``presetn`` low at two
+       edges before ``rst_n`` rose, and none with three.

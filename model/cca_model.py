@@ -118,7 +118,7 @@ def window_sum(terms):
     frames = terms.shape[0]
     running = np.cumsum(terms, axis=0)
     leaving = np.zeros_like(running)
-    leaving[WINDOW:] = running[:frames - WINDOW]
+    leaving[WINDOW:] = running[:max(frames - WINDOW, 0)]
     return running - leaving
 
 
@@ -149,8 +149,8 @@ def channelizer_stages(sample_i, sample_q, taps):
     frames = z_re.shape[0]
     d_re = np.zeros_like(z_re)
     d_im = np.zeros_like(z_im)
-    d_re[LAG:] = z_re[:frames - LAG]
-    d_im[LAG:] = z_im[:frames - LAG]
+    d_re[LAG:] = z_re[:max(frames - LAG, 0)]
+    d_im[LAG:] = z_im[:max(frames - LAG, 0)]
 
     prod_re = z_re * d_re + z_im * d_im
     prod_im = z_im * d_re - z_re * d_im
@@ -431,6 +431,102 @@ def detector_cycles(cycles, configurations):
             fresh = False
             frame += 1
     return words, dropped, applied
+
+
+# INPUT ALIGNER
+CHAINS = 4
+BUFFER_DEPTH = 2
+SET_SPACING = 3
+SKEW_WAIT = 3
+
+
+def aligner(arrivals, masks, taking, members=0):
+    """Sets that the core takes from the input aligner, cycle by cycle.
+
+    Cycle t holds arrivals[t], a 4-bit value of the chains whose samples
+    reach the aligner from the top's input register, masks[t], the aligner's
+    mask, and taking[t], true while the core is ready and bist_mode is 0.
+    members gives the chains that take part in sets before cycle 0, with
+    empty buffers. Each chain's samples are numbered from 0 in order of
+    arrival, dropped ones included.
+
+    Returns (sets, error): sets as (cycle, numbers) for each set released
+    while the core takes samples, with the sample number of each member and
+    None for every other chain, and error true when a skew or full-buffer
+    drop happened while the core took samples.
+    """
+    member = [bool(members >> c & 1) for c in range(CHAINS)]
+    held = [[] for _ in range(CHAINS)]
+    arrived = [0] * CHAINS
+    last_release = None
+    sets = []
+    error = False
+
+    for t, (valid, mask, take) in enumerate(zip(arrivals, masks, taking)):
+        # a cleared bit takes the chain out at once
+        for c in range(CHAINS):
+            if not mask >> c & 1:
+                member[c] = False
+                held[c] = []
+        current = [c for c in range(CHAINS) if member[c]]
+        holding = [c for c in current if held[c]]
+        oldest = min((held[c][0][1] for c in holding), default=None)
+        release = (bool(current) and len(holding) == len(current)
+                   and (last_release is None or t - last_release >= SET_SPACING))
+
+        # joining at a set boundary
+        joined = []
+        for c in range(CHAINS):
+            if member[c] or not (mask >> c & 1 and valid >> c & 1):
+                continue
+            if oldest is None:
+                joined.append(c)
+            elif oldest == t - 1:
+                joined.append(c)
+                release = False
+            elif release:
+                joined.append(c)
+
+        # release, or drop beyond the tolerated skew
+        stale = any(t - held[c][0][1] >= SKEW_WAIT for c in holding)
+        skew_drop = not release and stale and len(holding) < len(current)
+        if release:
+            numbers = tuple(held[c][0][0] if member[c] else None for c in range(CHAINS))
+            if take:
+                sets.append((t, numbers))
+            last_release = t
+        if release or skew_drop:
+            for c in holding:
+                held[c].pop(0)
+        if skew_drop and take:
+            error = True
+
+        # arrivals
+        for c in joined:
+            member[c] = True
+        for c in range(CHAINS):
+            if not valid >> c & 1:
+                continue
+            number = arrived[c]
+            arrived[c] += 1
+            if not member[c]:
+                continue
+            if len(held[c]) == BUFFER_DEPTH:
+                error = error or bool(take)
+                continue
+            held[c].append((number, t))
+    return sets, error
+
+
+def arrival_cycles(intervals, delays):
+    """Per-cycle arrivals of a stream whose sample n + 1 comes intervals[n]
+    cycles after sample n, with each chain late by its own delay."""
+    launches = np.concatenate([[0], np.cumsum(intervals)]).astype(np.int64)
+    arrivals = [0] * (int(launches[-1]) + max(delays) + 1)
+    for c, delay in enumerate(delays):
+        for launch in launches:
+            arrivals[int(launch) + delay] |= 1 << c
+    return arrivals, launches
 
 
 # WHOLE ENGINE

@@ -444,6 +444,139 @@ def test_dropped_cycle_keeps_the_completed_energy():
     assert [model.word_fields(word)["ed"] for _, word, _ in words[78:84]] == [0xFFFF] * 2 + [0xFFFF & ~(1 << 5)] * 4
 
 
+# INPUT ALIGNER
+def rate_intervals(count, pace):
+    if pace == 320:
+        return [((n + 1) * 425) // 128 - (n * 425) // 128 for n in range(count)]
+    return [pace] * count
+
+
+def stream(count, pace, delays, tail=12):
+    """Arrivals of count samples per chain and the launch cycle of each, with idle cycles after the last."""
+    arrivals, launches = model.arrival_cycles(rate_intervals(count - 1, pace), delays)
+    return arrivals + [0] * tail, launches
+
+
+def in_one_set(numbers):
+    return len({number for number in numbers if number is not None}) == 1
+
+
+def enable_at(arrivals, cycle, before, after=0xF):
+    return [before if t < cycle else after for t in range(len(arrivals))]
+
+
+# Chain 3 enabled at every cycle of two sample intervals, in step and with
+# its own lead or lag of one cycle, must join a set of its own sample number.
+def check_joins(delays, pace):
+    arrivals, launches = stream(60, pace, delays)
+    for cycle in range(int(launches[20]), int(launches[22]) + 1):
+        sets, error = model.aligner(arrivals, enable_at(arrivals, cycle, 0x7), [True] * len(arrivals), members=0x7)
+        joined = [numbers for _, numbers in sets if numbers[3] is not None]
+        assert joined and all(in_one_set(numbers) for _, numbers in sets), (delays, pace, cycle)
+        assert joined[-1][3] == 59 and not error, (delays, pace, cycle)
+        first = joined[0][3]
+        assert 20 <= first <= 23
+        assert [numbers[0] for numbers in joined] == list(range(first, 60))
+
+
+def test_aligner_joins_in_step():
+    for pace in (3, 320):
+        check_joins([0, 0, 0, 0], pace)
+
+
+def test_aligner_joins_a_chain_that_leads_by_one():
+    for pace in (3, 320):
+        check_joins([1, 1, 1, 0], pace)
+
+
+def test_aligner_joins_a_chain_that_lags_by_one():
+    for pace in (3, 320):
+        check_joins([0, 0, 0, 1], pace)
+
+
+# At a spacing of three a chain that lags by two looks like one that leads
+# by one, so it joins one set late. The sets then go on one sample apart
+# without an error, and its last sample is dropped with the error once the
+# traffic stops.
+def test_aligner_lag_of_two_joins_one_set_late():
+    arrivals, launches = stream(40, 3, [0, 0, 0, 2])
+    for cycle in range(int(launches[10]), int(launches[12]) + 1):
+        masks = enable_at(arrivals, cycle, 0x7)
+        sets, error = model.aligner(arrivals, masks, [True] * len(arrivals), members=0x7)
+        joined = [numbers for _, numbers in sets if numbers[3] is not None]
+        assert joined and all(numbers[0] == numbers[3] + 1 for numbers in joined)
+        assert error
+        stopped = int(launches[-1]) + 2
+        _, error = model.aligner(arrivals[:stopped], masks[:stopped], [True] * stopped, members=0x7)
+        assert not error
+
+
+# A core ready edge in every cycle around a set whose chains 2 and 3 lag by
+# two: the first set taken holds one sample number, it comes within one
+# sample interval of the edge, and no error shows after the traffic stops.
+def test_aligner_ready_edge_inside_a_set():
+    arrivals, launches = stream(80, 320, [0, 0, 2, 2])
+    masks = [0xF] * len(arrivals)
+    for edge in range(int(launches[30]), int(launches[34]) + 1):
+        sets, error = model.aligner(arrivals, masks, [t >= edge for t in range(len(arrivals))], members=0xF)
+        assert all(in_one_set(numbers) and None not in numbers for _, numbers in sets)
+        assert sets[0][0] - edge < 4 and sets[-1][1][0] == 79 and not error
+        first = sets[0][1][0]
+        assert int(launches[first - 1]) + 3 < edge <= int(launches[first]) + 3
+
+
+# Beyond the tolerated skew every member's oldest sample is dropped, and
+# the error counts only while the core takes samples.
+def test_aligner_counts_drops_only_while_taking():
+    arrivals, launches = stream(30, 3, [0, 0, 0, 3])
+    masks = [0xF] * len(arrivals)
+    sets, error = model.aligner(arrivals, masks, [False] * len(arrivals), members=0xF)
+    assert sets == [] and not error
+    sets, error = model.aligner(arrivals, masks, [True] * len(arrivals), members=0xF)
+    assert all(numbers[0] == numbers[3] + 1 for _, numbers in sets) and error
+
+
+# After power-up every chain joins from a mask of 0. In step all four join at
+# one sample, and a chain that lags by two joins one set late.
+def test_aligner_first_mask_after_power_up():
+    arrivals, launches = stream(30, 320, [0, 0, 0, 0])
+    for cycle in range(int(launches[5]), int(launches[7]) + 1):
+        sets, error = model.aligner(arrivals, enable_at(arrivals, cycle, 0x0), [True] * len(arrivals))
+        assert all(in_one_set(numbers) and None not in numbers for _, numbers in sets) and not error
+    arrivals, launches = stream(30, 3, [0, 0, 2, 2])
+    sets, error = model.aligner(arrivals, enable_at(arrivals, 2, 0x0), [True] * len(arrivals))
+    assert all(numbers[0] == numbers[2] + 1 for _, numbers in sets) and error
+
+
+# Two samples of one chain less than three cycles apart: the second waits
+# from its own input cycle and is dropped with the error when the others'
+# next samples come three cycles after it. A third sample within the same
+# two cycles finds the buffer full, which counts in its own cycle.
+def test_aligner_early_sample_and_full_buffer():
+    arrivals = [0xF, 0, 0x1, 0, 0, 0xE, 0, 0, 0, 0, 0]
+    sets, error = model.aligner(arrivals, [0xF] * len(arrivals), [True] * len(arrivals), members=0xF)
+    assert [numbers for _, numbers in sets] == [(0, 0, 0, 0)] and error
+    only_third = [t == 2 for t in range(8)]
+    arrivals = [0x1, 0x1, 0x3, 0, 0, 0, 0, 0]
+    sets, error = model.aligner(arrivals, [0x3] * 8, only_third, members=0x3)
+    assert sets == [] and error
+    arrivals = [0x1, 0x1, 0x2, 0, 0, 0, 0, 0]
+    sets, error = model.aligner(arrivals, [0x3] * 8, only_third, members=0x3)
+    assert sets == [] and not error
+    sets, error = model.aligner(arrivals, [0x3] * 8, [True] * 8, members=0x3)
+    assert [numbers for _, numbers in sets] == [(0, 0, None, None)] and error
+
+
+# With no member no set is released, and a cleared bit empties the buffer at once.
+def test_aligner_mask_clear():
+    arrivals, launches = stream(20, 3, [0, 0, 0, 0])
+    sets, error = model.aligner(arrivals, [0x0] * len(arrivals), [True] * len(arrivals), members=0xF)
+    assert sets == [] and not error
+    masks = enable_at(arrivals, int(launches[10]) + 1, 0xF, 0x7)
+    sets, error = model.aligner(arrivals, masks, [True] * len(arrivals), members=0xF)
+    assert [numbers[3] for _, numbers in sets] == list(range(10)) + [None] * 10 and not error
+
+
 def test_word_fields_round_trip():
     word = model.cca_word(0x1234, 0xABCD, 0x0F0F, 0b1010)
     assert word < 1 << 52

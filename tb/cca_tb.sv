@@ -14,7 +14,7 @@ module cca_tb;
   localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h024;
   localparam logic [11:0] BIST_FAIL_ADDRESS = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'hCCA70002;
+  localparam logic [31:0] ID_VALUE = 32'hCCA70003;
   localparam logic [3:0] CHAIN_MASK_DEFAULT = 4'hF;
   localparam logic [15:0] PD_THRESHOLD_DEFAULT = 16'h4000;
   localparam logic [21:0] POWER_FLOOR_DEFAULT = 22'h000040;
@@ -54,6 +54,7 @@ module cca_tb;
   localparam logic [3:0] EVENT_PAUSE_SWEEP = 4'd10;    // argument: {resume delay in core cycles, chain mask}
   localparam logic [3:0] EVENT_SWEEP_PRIMARY = 4'd11;  // argument: {resume delay in core cycles, primary}
   localparam logic [3:0] EVENT_PAUSE_PRIMARY = 4'd12;  // argument: primary
+  localparam logic [3:0] EVENT_CORE_PULSE = 4'd13;     // argument: clk edges with rst_n low
 
   // PACES
   localparam int PACE_THREE = 0;
@@ -67,6 +68,7 @@ module cca_tb;
   localparam int READY_PCLK_CYCLES = 10;
   localparam int BIST_SPECIFIED_CYCLES = 3000;
   localparam int WORD_DRAIN_CYCLES = 400;
+  localparam int WORD_LATENCY_CYCLES = 200;
 
   // CLOCKS
   longint core_released_cycle = 0;
@@ -515,12 +517,12 @@ module cca_tb;
     if (monitoring && $isunknown({apb_pready, apb_pslverr}))
       fail($sformatf("APB response unknown: pready %b pslverr %b", apb_pready, apb_pslverr));
 
-  task automatic await_words();
+  task automatic await_words(input int drain = WORD_DRAIN_CYCLES);
     longint last_change;
     int seen_before;
     last_change = cycle;
     seen_before = words_seen;
-    while (cycle - last_change < WORD_DRAIN_CYCLES) begin
+    while (cycle - last_change < drain) begin
       @(negedge clk);
       if (words_seen != seen_before) begin
         seen_before = words_seen;
@@ -627,6 +629,18 @@ module cca_tb;
       fail("the core reset of the case is too short for the reads inside it");
   endtask
 
+  // The scoreboard starts again as rst_n rises, because the words of the stream before the reset are not checked.
+  int pulse_offset = 0;
+
+  task automatic core_pulse(input int edges);
+    repeat (pulse_offset) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    core_released_cycle = cycle;
+    start_scoreboard();
+  endtask
+
   // The read's setup phase is the first pclk cycle after rst_n rises.
   task automatic reads_after_core_reset();
     logic [31:0] data;
@@ -656,10 +670,13 @@ module cca_tb;
     repeat (delay) @(negedge clk);
   endtask
 
+  int stream_write_delay = 0;
+
   task automatic write_mask_in_stream(input logic [3:0] mask);
     background++;
     fork
       begin
+        repeat (stream_write_delay) @(negedge clk);
         apb_write(CHAIN_MASK_ADDRESS, {28'h0, mask});
         background--;
       end
@@ -748,6 +765,15 @@ module cca_tb;
         end
         EVENT_LAUNCH_MASK:
           write_mask_in_stream(argument[3:0]);
+        EVENT_CORE_PULSE: begin
+          background++;
+          fork
+            begin
+              core_pulse(argument);
+              background--;
+            end
+          join_none
+        end
         EVENT_APB_RESET: begin
           background++;
           fork
@@ -1209,6 +1235,141 @@ module cca_tb;
     word_by_word = 1'b0;
   endtask
 
+  // ALIGNER FIRST SET AFTER A CORE RESET
+  // Chains 2 and 3 send each sample two cycles after chains 0 and 1, and the
+  // core reset falls one cycle later in each trial, so that the ready edge
+  // moves across the sets and falls inside one in most trials. The core must
+  // take sets of one sample number, and no sample may be left over when the
+  // stream stops.
+  localparam int ALIGNER_READY_TRIALS = 10;
+
+  task automatic test_aligner_ready();
+    start(1'b0);
+    load_case("aligner_ready");
+    configure_case();
+    for (int trial = 0; trial < ALIGNER_READY_TRIALS; trial++) begin
+      load_case("aligner_ready");
+      checking = 1'b0;
+      pulse_offset = trial;
+      play(PACE_320_MSPS);
+      await_background();
+      await_words(WORD_LATENCY_CYCLES);
+      expect_register(STATUS_ADDRESS, 32'h1, $sformatf("STATUS after the stream of trial %0d", trial));
+    end
+  endtask
+
+  // CHAIN ENABLED IN TRAFFIC
+  // Each chain in turn is left out of the mask over a core reset and written
+  // back in while every chain sends, in step or one cycle ahead of the
+  // others, at both paces. The write starts a different number of cycles
+  // after its launch in each trial, so that the mask reaches the core in
+  // different cycles of a set.
+  task automatic join_trial(input int chain, input bit lead, input int pace, input int delay);
+    for (int c = 0; c < 4; c++)
+      chain_delay[c] = lead && c != chain ? 1 : 0;
+    load_case($sformatf("aligner_join%0d", chain));
+    apb_write(CHAIN_MASK_ADDRESS, {28'h0, case_mask});
+    apb_write(ED_THRESHOLD_ADDRESS, {10'h0, case_ed_threshold});
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    core_released_cycle = cycle;
+    repeat (4) @(negedge pclk);
+    await_ready(1'b1);
+    stream_write_delay = delay;
+    play(pace);
+    await_background();
+    stream_write_delay = 0;
+    await_words(WORD_LATENCY_CYCLES);
+    expect_register(STATUS_ADDRESS, 32'h1, $sformatf("STATUS after chain %0d joined %s at %s", chain,
+                    lead ? "one cycle ahead" : "in step", pace == PACE_320_MSPS ? "320 Msps" : "one sample in three cycles"));
+  endtask
+
+  task automatic test_aligner_join();
+    int trial;
+    start(1'b0);
+    load_case("aligner_join0");
+    configure_case();
+    trial = 0;
+    for (int chain = 0; chain < 4; chain++)
+      for (int lead = 0; lead < 2; lead++)
+        for (int pace = 0; pace < 2; pace++) begin
+          join_trial(chain, lead, pace == 0 ? PACE_320_MSPS : PACE_THREE, trial % 4);
+          trial++;
+        end
+  endtask
+
+  // APB RESET EDGES
+  // Edges are numbered from E1, the first rising pclk edge with presetn low,
+  // and En is the last. A write of PIFS_FRAMES has its access phase at each
+  // edge from E0 to En+5. Up to E2 it completes before the reset acts and is
+  // lost to the defaults. From E3 to En+3 apb_pready is low, and the write
+  // waits and lands at En+4. Later ones complete at once.
+  localparam int APB_RESET_LONGEST = 5;
+  localparam logic [11:0] APB_RESET_PIFS = 12'hA;
+
+  task automatic apb_reset_edge_trial(input int length, input int access);
+    logic [31:0] ignored;
+    logic error;
+    logic ready_at [APB_RESET_LONGEST + 7];
+    int last_edge;
+    int completed;
+    int expected;
+    wait_allowed = 1'b1;
+    last_edge = -1;
+    @(negedge pclk);
+    fork
+      begin
+        repeat (access) @(negedge pclk);
+        apb_transfer(1'b1, PIFS_FRAMES_ADDRESS, {20'h0, APB_RESET_PIFS}, ignored, error);
+        completed = last_edge;
+      end
+      for (int e = 0; e <= length + 6; e++) begin
+        @(negedge pclk);
+        if (e == 1)
+          presetn = 1'b0;
+        if (e == length + 1)
+          presetn = 1'b1;
+        @(posedge pclk);
+        ready_at[e] = apb_pready;
+        last_edge = e;
+      end
+    join
+    wait_allowed = 1'b0;
+
+    expected = access < 3 || access > length + 3 ? access : length + 4;
+    if (completed != expected || error !== 1'b0)
+      fail($sformatf("APB reset of %0d edges: the write with its access phase at E%0d completes at E%0d with apb_pslverr %b, expected E%0d",
+                     length, access, completed, error, expected));
+    for (int e = 0; e <= length + 6; e++)
+      if (ready_at[e] !== (e < 3 || e > length + 3))
+        fail($sformatf("APB reset of %0d edges: apb_pready is %b at E%0d", length, ready_at[e], e));
+    expect_register(PIFS_FRAMES_ADDRESS, access < 3 ? {20'h0, PIFS_FRAMES_DEFAULT} : {20'h0, APB_RESET_PIFS},
+                    $sformatf("PIFS_FRAMES after an APB reset of %0d edges with the write at E%0d", length, access));
+    await_transfer();
+    expect_register(STATUS_ADDRESS, 32'h1, $sformatf("STATUS after an APB reset of %0d edges", length));
+  endtask
+
+  // The last trial follows a core reset with no traffic since, so the case
+  // runs from zero memories on the configuration that the APB reset and the
+  // waiting write left in the core.
+  task automatic test_apb_reset_edges();
+    start(1'b0);
+    for (int length = 2; length <= APB_RESET_LONGEST; length++)
+      for (int access = 0; access <= length + 5; access++)
+        apb_reset_edge_trial(length, access);
+    pulse_core_reset(1'b0);
+    await_ready(1'b1);
+    apb_reset_edge_trial(2, 3);
+    load_case("apb_reset_edges");
+    if ({case_mask, case_pd_threshold, case_power_floor, case_ed_threshold, case_pifs_frames, case_primary} !==
+        {CHAIN_MASK_DEFAULT, PD_THRESHOLD_DEFAULT, POWER_FLOOR_DEFAULT, ED_THRESHOLD_DEFAULT, APB_RESET_PIFS, PRIMARY_DEFAULT})
+      fail("the case after the APB reset must run on the defaults with the written PIFS");
+    play(PACE_THREE);
+    await_words();
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -1219,9 +1380,22 @@ module cca_tb;
   end
 
   // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME");
+  // A run may name several tests, separated by commas, and each starts from its own power-up.
+  task automatic bench_defaults();
+    for (int c = 0; c < 4; c++) begin
+      chain_delay[c] = 0;
+      chain_dead[c] = 1'b0;
+    end
+    monitoring = 1'b0;
+    checking = 1'b1;
+    word_by_word = 1'b0;
+    measuring = 1'b0;
+    pulse_offset = 0;
+    stream_write_delay = 0;
+  endtask
+
+  task automatic run_test(input string name);
+    test_name = name;
     case (test_name)
       "workload": test_workload();
       "msps320": test_msps320();
@@ -1233,8 +1407,26 @@ module cca_tb;
       "skew": test_skew();
       "fullscale": test_fullscale();
       "precision": test_precision();
+      "aligner_ready": test_aligner_ready();
+      "aligner_join": test_aligner_join();
+      "apb_reset_edges": test_apb_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  initial begin
+    string names;
+    int first;
+    if (!$value$plusargs("test=%s", names))
+      fail("no +test=NAME");
+    first = 0;
+    for (int k = 0; k <= names.len(); k++)
+      if (k == names.len() || names[k] == ",") begin
+        if (first > 0)
+          bench_defaults();
+        run_test(names.substr(first, k - 1));
+        first = k + 1;
+      end
     if (!failed) begin
       $display("BENCH PASS");
       $finish;

@@ -33,6 +33,7 @@ EVENT_LAUNCH_MASK = 9
 EVENT_PAUSE_SWEEP = 10
 EVENT_SWEEP_PRIMARY = 11
 EVENT_PAUSE_PRIMARY = 12
+EVENT_CORE_PULSE = 13
 
 # A word that no detector can issue: primary 20 busy with no subchannel busy.
 # It pads the shorter candidates of a case, so that a further word rules them out.
@@ -42,6 +43,26 @@ NO_WORD = 1 << 48
 # the sample that carries its last metric. Words later than this margin
 # may be cut off by a core reset.
 RESET_MARGIN_SAMPLES = 24
+
+# PACES
+# The bench launches sample n + 1 this many cycles after sample n.
+PACE_THREE = 0
+PACE_320_MSPS = 1
+
+
+def intervals(pace, count):
+    if pace == PACE_320_MSPS:
+        return [((n + 1) * 425) // 128 - (n * 425) // 128 for n in range(count)]
+    return [3] * count
+
+
+# Bounds in core cycles at the fastest clock (833 ps) and 100 MHz pclk: the
+# core is ready after the zero-fill and at most 300 cycles plus 10 pclk
+# cycles after rst_n rises, and a CHAIN_MASK write reaches the core within
+# eight pclk cycles of its call.
+ZERO_FILL_CYCLES = 256
+READY_LATEST_CYCLES = 300 + 10 * 12
+MASK_WRITE_CYCLES = 8 * 12
 
 
 def channelizer_taps():
@@ -822,6 +843,163 @@ def primary_sweep():
     write_case("primary_sweep", sample_i, sample_q, before, expected, events=events)
 
 
+# ALIGNER
+# Sample k of the case on every chain, from the sample that the core takes first.
+def aligned_words(sample_i, sample_q, config, first):
+    return issued_words(metrics_of(sample_i[:, first:], sample_q[:, first:], 0xF), [(0, config)],
+                        sample_i.shape[1] - first)
+
+
+def padded(candidates):
+    longest = max(len(words) for words in candidates)
+    return [words + [NO_WORD] * (longest - len(words)) for words in candidates], min(len(words) for words in candidates)
+
+
+def differ_from_all(words, candidates):
+    return all(words[:len(other)] != other[:len(words)] for other in candidates)
+
+
+# Chains 0 and 1 send each sample two cycles before chains 2 and 3, and the
+# bench pulls rst_n low for two edges at the launch of sample reset_at plus
+# each trial's own offset, while the stream goes on. Every ready edge that
+# the specification allows is tried on the model's aligner, and each first
+# sample that the core can take gives a candidate. The thresholds sit inside
+# the sums of the first frames after the reset, so that nearly every core
+# that paired chains 0 and 1 one sample ahead of chains 2 and 3 matches no
+# candidate. The STATUS read after the stream catches the rest.
+ALIGNER_READY_OFFSETS = 10
+
+
+def aligner_ready():
+    skew_at = 8
+    reset_at = 24
+    frames = 20
+    stream = Stream(frames)
+    stream.noise(0, frames, 150, seed=31)
+    stream.training_field(0, frames, subchannel=3, amplitude=120)
+    stream.band_noise(0, frames, subchannel=12, amplitude=150, seed=32)
+    sample_i, sample_q = stream.samples()
+    count = stream.length
+
+    arrivals, launches = model.arrival_cycles(intervals(PACE_320_MSPS, count - skew_at - 1), [0, 0, 2, 2])
+    rise = int(launches[reset_at - skew_at]) + 2
+    firsts = set()
+    for edge in range(rise + ZERO_FILL_CYCLES, rise + ALIGNER_READY_OFFSETS + READY_LATEST_CYCLES + 1):
+        taking = [t >= edge for t in range(len(arrivals))]
+        sets, error = model.aligner(arrivals, [0xF] * len(arrivals), taking, members=0xF)
+        assert not error and all(len(set(numbers)) == 1 for _, numbers in sets)
+        firsts.add(skew_at + sets[0][1][0])
+    firsts = sorted(firsts)
+
+    middle = firsts[len(firsts) // 2]
+    after = metrics_of(sample_i[:, middle:], sample_q[:, middle:], 0xF)
+    power = sum(model.by_subchannel(metrics)["power"] for metrics in after)[2:]
+    energy = sum(model.by_subchannel(metrics)["energy"] for metrics in after)[2:]
+    config = configuration(pd_threshold=0, power_floor=int(np.quantile(power, 0.4)),
+                           ed_threshold=int(np.quantile(energy, 0.5)), pifs_frames=6, primary=3)
+    candidates = [aligned_words(sample_i, sample_q, config, first) for first in firsts]
+    unseen = []
+    for first in firsts:
+        ahead_i = np.concatenate([sample_i[:2, first + 1:], sample_i[2:, first:-1]])
+        ahead_q = np.concatenate([sample_q[:2, first + 1:], sample_q[2:, first:-1]])
+        ahead = issued_words(metrics_of(ahead_i, ahead_q, 0xF), [(0, config)], ahead_i.shape[1])
+        if not differ_from_all(ahead, candidates):
+            unseen.append(first)
+    assert len(unseen) <= len(firsts) // 10, unseen
+    words, required = padded(candidates)
+    assert required >= 8
+    print(f"aligner_ready: first sample {firsts[0]} to {firsts[-1]}, pairing one apart unseen in the words at {unseen}")
+    events = {skew_at: (EVENT_PAUSE_SKEW, 2 << 4 | 2 << 6), reset_at: (EVENT_CORE_PULSE, 2)}
+    write_case("aligner_ready", sample_i, sample_q, config, words, required=required, events=events)
+
+
+# Chain c is out of the mask after a core reset while every chain sends, in
+# step or with chain c one cycle ahead, at 320 Msps or one sample in three
+# cycles. The bench writes CHAIN_MASK back to 0xF at the launch of sample
+# enable_at plus each trial's own delay, and every arrival of the mask that
+# the write allows is tried on the model's aligner. Chain c sends zeros until
+# a frame after the detector can have taken the mask, and the packet-detect
+# floor is out of reach, so one sequence of words holds for every join. The
+# energy threshold sits exactly on one of its sums, on the side that a chain
+# paired one sample late would miss.
+JOIN_DELAYS = 4
+
+
+def aligner_join(chain):
+    enable_at = 12
+    others = 0xF & ~(1 << chain)
+    joins = set()
+    for pace in (PACE_THREE, PACE_320_MSPS):
+        for delays in ([0, 0, 0, 0], [0 if c == chain else 1 for c in range(CHAINS)]):
+            arrivals, launches = model.arrival_cycles(intervals(pace, 255), delays)
+            written = int(launches[enable_at])
+            for arrival in range(written, written + JOIN_DELAYS + MASK_WRITE_CYCLES + 1):
+                masks = [others if t < arrival else 0xF for t in range(len(arrivals))]
+                sets, error = model.aligner(arrivals, masks, [True] * len(arrivals), members=others)
+                joined = [numbers for _, numbers in sets if numbers[chain] is not None]
+                assert not error and all(len(set(numbers) - {None}) == 1 for _, numbers in sets)
+                joins.add(joined[0][chain])
+    start = BRANCHES * ((max(joins) + 8) // BRANCHES + 2)
+    frames = start // BRANCHES + 6
+
+    stream = Stream(frames)
+    stream.noise(0, frames, 150, seed=41)
+    stream.band_noise(0, frames, subchannel=6, amplitude=120, seed=42)
+    sample_i, sample_q = stream.samples()
+    sample_i[chain, :start] = 0
+    sample_q[chain, :start] = 0
+    late_i = sample_i.copy()
+    late_q = sample_q.copy()
+    late_i[chain] = np.r_[sample_i[chain, 1:], 0]
+    late_q[chain] = np.r_[sample_q[chain, 1:], 0]
+
+    aligned = sum(model.by_subchannel(metrics)["energy"] for metrics in metrics_of(sample_i, sample_q, 0xF))
+    paired_late = sum(model.by_subchannel(metrics)["energy"] for metrics in metrics_of(late_i, late_q, 0xF))
+    frame, subchannel = next((m, s) for m in range(start // BRANCHES, frames) for s in range(BRANCHES)
+                             if aligned[m, s] > paired_late[m, s])
+    config = configuration(pd_threshold=0, power_floor=(1 << 22) - 1, ed_threshold=int(aligned[frame, subchannel]),
+                           pifs_frames=2, primary=0)
+
+    # The detector takes the mask at some frame before chain c's first sum
+    candidates = []
+    late = []
+    for applied in range(1, start // BRANCHES + 1):
+        schedule = [(0, with_mask(config, others)), (applied, config)]
+        words = issued_words(metrics_of(sample_i, sample_q, 0xF), schedule, stream.length)
+        if words not in candidates:
+            candidates.append(words)
+        late.append(issued_words(metrics_of(late_i, late_q, 0xF), schedule, stream.length))
+    assert len(candidates) == 1 and all(differ_from_all(words, candidates) for words in late)
+    assert model.word_fields(candidates[0][frame])["ed"] >> subchannel & 1
+    print(f"aligner_join{chain}: chain {chain} joins at sample {min(joins)} to {max(joins)}, "
+          f"threshold on subchannel {subchannel} of frame {frame}")
+    write_case(f"aligner_join{chain}", sample_i, sample_q, with_mask(config, others), candidates,
+               events={enable_at: (EVENT_LAUNCH_MASK, 0xF)})
+
+
+
+# A write of PIFS_FRAMES that waited through an APB reset must reach the
+# core. The bench plays this case after such a write with no configuration
+# of its own, so the detector runs on the defaults with the written PIFS,
+# whose puncturing bits differ from the defaults' once the idle subchannels
+# have counted past it.
+APB_RESET_PIFS = 0xA
+
+
+def apb_reset_edges():
+    frames = 24
+    stream = Stream(frames)
+    stream.noise(0, frames, 50, seed=51)
+    stream.training_field(0, frames, subchannel=7, amplitude=250)
+    sample_i, sample_q = stream.samples()
+    chain_metrics = metrics_of(sample_i, sample_q, 0xF)
+    config = configuration(pifs_frames=APB_RESET_PIFS)
+    words = issued_words(chain_metrics, [(0, config)], stream.length)
+    defaults = issued_words(chain_metrics, [(0, configuration())], stream.length)
+    assert words != defaults and union(words, "ed") & 1 << 7
+    write_case("apb_reset_edges", sample_i, sample_q, config, [words])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench's stimulus and expected words into tests/cases.")
     parser.parse_args()
@@ -840,6 +1018,10 @@ def main():
     precision()
     hangover()
     primary_sweep()
+    aligner_ready()
+    for chain in range(CHAINS):
+        aligner_join(chain)
+    apb_reset_edges()
 
 
 if __name__ == "__main__":
