@@ -1368,6 +1368,39 @@ module cca_tb;
       fail("the case after the APB reset must run on the defaults with the written PIFS");
     play(PACE_THREE);
     await_words();
+    apb_reset_in_skewed_traffic();
+  endtask
+
+  // The chains joined in step in the case above. The aligner must keep its
+  // sets through an APB reset alone, so chains 2 and 3, two cycles behind
+  // the others, stay with their own sample numbers while the defaults arrive.
+  // The reset starts one cycle later in each trial, so that it ends at
+  // different cycles of a set.
+  localparam int SKEWED_TRAFFIC_SETS = 60;
+  localparam int SKEWED_TRAFFIC_TRIALS = 4;
+
+  task automatic apb_reset_in_skewed_traffic();
+    checking = 1'b0;
+    chain_delay[2] = 2;
+    chain_delay[3] = 2;
+    for (int trial = 0; trial < SKEWED_TRAFFIC_TRIALS; trial++) begin
+      pause(4);
+      fork
+        for (int n = 0; n < SKEWED_TRAFFIC_SETS; n++) begin
+          launch(80'({$urandom, $urandom, $urandom}));
+          pause(interval(PACE_320_MSPS, n) - 1);
+        end
+        begin
+          pause(100 + trial);
+          @(negedge pclk);
+          presetn = 1'b0;
+          repeat (3) @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      await_transfer();
+      expect_register(STATUS_ADDRESS, 32'h1, $sformatf("STATUS after an APB reset in traffic with two cycles of skew, trial %0d", trial));
+    end
   endtask
 
   // WATCHDOG

@@ -56,10 +56,11 @@ def intervals(pace, count):
     return [3] * count
 
 
-# Bounds in core cycles at the fastest clock (833 ps) and 100 MHz pclk: the
+# Windows in core cycles at the fastest clock (833 ps) and 100 MHz pclk. The
 # core is ready after the zero-fill and at most 300 cycles plus 10 pclk
-# cycles after rst_n rises, and a CHAIN_MASK write reaches the core within
-# eight pclk cycles of its call.
+# cycles after rst_n rises. The specification gives no bound for a
+# configuration transfer, so a CHAIN_MASK write is allowed eight pclk cycles
+# from its call to the core, about twice what the bench sees.
 ZERO_FILL_CYCLES = 256
 READY_LATEST_CYCLES = 300 + 10 * 12
 MASK_WRITE_CYCLES = 8 * 12
