@@ -440,29 +440,26 @@ SET_SPACING = 3
 SKEW_WAIT = 3
 
 
-def aligner(arrivals, masks, taking, members=0):
-    """Sets that the core takes from the input aligner, cycle by cycle.
+def aligner_cycles(arrivals, masks, members=0):
+    """The input aligner cycle by cycle, whether or not the core takes sets.
 
     Cycle t holds arrivals[t], a 4-bit value of the chains whose samples
-    reach the aligner from the top's input register, masks[t], the aligner's
-    mask, and taking[t], true while the core is ready and bist_mode is 0.
-    members gives the chains that take part in sets before cycle 0, with
-    empty buffers. Each chain's samples are numbered from 0 in order of
-    arrival, dropped ones included.
+    reach the aligner from the top's input register, and masks[t], the
+    aligner's mask. members gives the chains that take part in sets before
+    cycle 0, with empty buffers. Each chain's samples are numbered from 0 in
+    order of arrival, dropped ones included.
 
-    Returns (sets, error): sets as (cycle, numbers) for each set released
-    while the core takes samples, with the sample number of each member and
-    None for every other chain, and error true when a skew or full-buffer
-    drop happened while the core took samples.
+    Yields (numbers, dropped) for each cycle: numbers is None, or for a set
+    released in that cycle the sample number of each member and None for
+    every other chain, and dropped is true when a skew or full-buffer drop
+    happened in that cycle.
     """
     member = [bool(members >> c & 1) for c in range(CHAINS)]
     held = [[] for _ in range(CHAINS)]
     arrived = [0] * CHAINS
     last_release = None
-    sets = []
-    error = False
 
-    for t, (valid, mask, take) in enumerate(zip(arrivals, masks, taking)):
+    for t, (valid, mask) in enumerate(zip(arrivals, masks)):
         # a cleared bit takes the chain out at once
         for c in range(CHAINS):
             if not mask >> c & 1:
@@ -490,16 +487,14 @@ def aligner(arrivals, masks, taking, members=0):
         # release, or drop beyond the tolerated skew
         stale = any(t - held[c][0][1] >= SKEW_WAIT for c in holding)
         skew_drop = not release and stale and len(holding) < len(current)
+        numbers = None
         if release:
             numbers = tuple(held[c][0][0] if member[c] else None for c in range(CHAINS))
-            if take:
-                sets.append((t, numbers))
             last_release = t
         if release or skew_drop:
             for c in holding:
                 held[c].pop(0)
-        if skew_drop and take:
-            error = True
+        dropped = skew_drop
 
         # arrivals
         for c in joined:
@@ -512,9 +507,29 @@ def aligner(arrivals, masks, taking, members=0):
             if not member[c]:
                 continue
             if len(held[c]) == BUFFER_DEPTH:
-                error = error or bool(take)
+                dropped = True
                 continue
             held[c].append((number, t))
+        yield numbers, dropped
+
+
+def aligner(arrivals, masks, taking, members=0):
+    """Sets that the core takes from the input aligner.
+
+    The arguments are those of aligner_cycles, with taking[t] true while the
+    core is ready and bist_mode is 0 in cycle t.
+
+    Returns (sets, error): sets as (cycle, numbers) for each set released
+    while the core takes samples, and error true when a skew or full-buffer
+    drop happened while the core took samples.
+    """
+    sets = []
+    error = False
+    for t, ((numbers, dropped), take) in enumerate(zip(aligner_cycles(arrivals, masks, members), taking)):
+        if take and numbers is not None:
+            sets.append((t, numbers))
+        if take and dropped:
+            error = True
     return sets, error
 
 

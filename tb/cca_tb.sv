@@ -1040,6 +1040,64 @@ module cca_tb;
     run_bist(expected_fail);
   endtask
 
+  // BIST BESIDE TRAFFIC
+  // Every chain sends one sample in three cycles from power-up in bist_mode
+  // until the core reset that must follow the run. Chain 3 falls silent for
+  // a stretch before, during and after the run, so that the aligner drops
+  // the other chains' samples. Those drops happen in bist_mode and must not
+  // set the alignment error. The chains stay paired through the reset, so
+  // the case after it gives the model's words from zero memories.
+  localparam int SILENT_SETS = 12;
+
+  bit bist_traffic_on = 1'b0;
+
+  task automatic silent_stretch();
+    chain_dead[3] = 1'b1;
+    pause(3 * SILENT_SETS);
+    chain_dead[3] = 1'b0;
+    pause(20);
+  endtask
+
+  task automatic test_bist_traffic();
+    start(1'b1);
+    bist_traffic_on = 1'b1;
+    fork
+      while (bist_traffic_on) begin
+        launch(80'({$urandom, $urandom, $urandom}));
+        pause(2);
+      end
+      while (bist_traffic_on) begin
+        @(posedge clk);
+        if (bist_mode && cca_valid === 1'b1)
+          fail("cca_valid rose in bist_mode");
+      end
+    join_none
+
+    await_ready(1'b1);
+    silent_stretch();
+    expect_status(2'b01, "after chain 3 fell silent in bist_mode before the BIST run");
+
+    // The stretch falls half-way through the run, so STATUS is read after it
+    fork
+      run_bist(24'h0);
+      begin
+        pause(BIST_SPECIFIED_CYCLES / 2);
+        silent_stretch();
+      end
+    join
+    expect_status(2'b01, "after chain 3 fell silent in bist_mode during the BIST run");
+    silent_stretch();
+    expect_status(2'b01, "after chain 3 fell silent in bist_mode after the BIST run");
+
+    pulse_core_reset(1'b0);
+    bist_traffic_on = 1'b0;
+    await_ready(1'b1);
+    expect_register(BIST_STATUS_ADDRESS, 32'h0, "BIST_STATUS after the core reset");
+    expect_register(BIST_FAIL_ADDRESS, 32'h0, "BIST_FAIL after the core reset");
+    run_stream("powerup", PACE_THREE, 1'b0);
+    expect_status(2'b01, "after the case that followed the core reset");
+  endtask
+
   // The core must ask for the configuration again after its reset, so the
   // second case runs on the first one's thresholds with no write in between.
   // The second case starts as soon as ready shows, so a ready that comes too early drops its first samples.
@@ -1435,6 +1493,7 @@ module cca_tb;
       "powerup": test_powerup();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "bist_traffic": test_bist_traffic();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "skew": test_skew();
