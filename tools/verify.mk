@@ -227,6 +227,64 @@ products-sim-fault: products-sim tests/products/mutate.py
 	echo "products-sim-fault: $$((SECONDS - start)) s, logs in $(products_fault_dir)"; \
 	exit $$failed
 
+# INPUT ALIGNER
+# The aligner alone, compared in every cycle with vectors that
+# tests/aligner/gen_vectors.py writes from the model: four chains with skew,
+# pauses, mask changes, accepting toggled and both resets in mid-traffic.
+# The bench must close on its pass line with a count, so that a run that
+# ends early or checks nothing fails too.
+aligner_dir := $(VERIFY_DIR)/aligner
+aligner_rtl := rtl/clock_gate.sv rtl/input_aligner.sv
+
+aligner_simulate = $(simulate) $(1) $(aligner_dir)/cells.v tests/aligner/aligner_tb.sv --top aligner_tb \
+  +vectors=$(aligner_dir)/vectors > $(2) 2>&1
+
+.PHONY: aligner-sim aligner-sim-fault
+aligner-sim: $(aligner_rtl) tests/aligner/aligner_tb.sv tests/aligner/gen_vectors.py model/cca_model.py \
+    sim/cells/liberty_models.py
+	@start=$$SECONDS; \
+	rm -rf $(aligner_dir) && mkdir -p $(aligner_dir) && \
+	$(cell_models) --cell $(call rtl_cells,$(aligner_rtl)) --verilog $(aligner_dir)/cells.v && \
+	python3 tests/aligner/gen_vectors.py $(aligner_dir)/vectors && \
+	{ $(call aligner_simulate,$(aligner_rtl),$(aligner_dir)/simulation.log); }; \
+	status=$$?; \
+	grep -E "^(aligner|ALIGNER SIM)" $(aligner_dir)/simulation.log; \
+	echo "aligner-sim: $$((SECONDS - start)) s, log $(aligner_dir)/simulation.log"; \
+	[ $$status -eq 0 ] && tail -n 1 $(aligner_dir)/simulation.log | grep -qE "^ALIGNER SIM PASS: [1-9][0-9]* checks$$"
+
+# Each mutant, in a copy of the RTL, must fail the run without a pass line
+# and fail its own check. Other checks may fail with it, because a set
+# released in another cycle moves the later sets and the error. The entries
+# are mutant:check. join_term_stuck is the sign-off's surviving mutant of
+# the joining term, stuck at 1.
+aligner_fault_dir := $(aligner_dir)/fault
+aligner_mutants := join_term_stuck:valid forward_ungated:valid join_no_wait:valid join_not_at_release:data
+
+aligner-sim-fault: aligner-sim tests/aligner/mutate.py
+	@start=$$SECONDS; \
+	failed=0; \
+	for entry in $(aligner_mutants); do \
+	  mutant=$${entry%%:*}; \
+	  check=$${entry##*:}; \
+	  folder=$(aligner_fault_dir)/$$mutant; \
+	  log=$$folder/simulation.log; \
+	  rm -rf $$folder && mkdir -p $$folder/rtl && cp $(aligner_rtl) $$folder/rtl/ && \
+	  python3 tests/aligner/mutate.py $$mutant $$folder/rtl > $$folder/mutate.log || { cat $$folder/mutate.log; failed=1; continue; }; \
+	  if $(call aligner_simulate,$(addprefix $$folder/rtl/,$(notdir $(aligner_rtl))),$$log); then \
+	    echo "aligner-sim-fault: $$mutant: the run passed"; failed=1; continue; \
+	  fi; \
+	  if ! grep -q "^ALIGNER SIM FAIL: " $$log || grep -q "^ALIGNER SIM PASS" $$log; then \
+	    echo "aligner-sim-fault: $$mutant: the run did not close on a failure, log $$log"; failed=1; \
+	  elif ! grep -q "^ALIGNER SIM FAIL check=$$check " $$log; then \
+	    echo "aligner-sim-fault: $$mutant: no $$check failure, log $$log"; failed=1; \
+	  else \
+	    echo "aligner-sim-fault: $$mutant: failed, as it must: $$(grep -m 1 "^ALIGNER SIM FAIL: " $$log | cut -c 19-)"; \
+	    grep -m 1 "^ALIGNER SIM FAIL check=$$check " $$log; \
+	  fi; \
+	done; \
+	echo "aligner-sim-fault: $$((SECONDS - start)) s, logs in $(aligner_fault_dir)"; \
+	exit $$failed
+
 # LATENCY AT 1.2 GHZ
 # The top bench paces its 320 Msps case at 1.0625 GHz, 3.32 cycles a
 # sample. Copies of it pace that case at 1.2 GHz, 3.75 cycles, once as
@@ -274,3 +332,48 @@ latency-1200-fault:
 	  echo "latency-1200-fault: the check passed a limit of 150 cycles"; exit 1; \
 	fi; \
 	echo "latency-1200-fault: the check failed a limit of 150 cycles, as it must"
+
+# BIST BESIDE TRAFFIC
+# The top bench's bist_traffic test, which drops samples in bist_mode, must
+# close on its pass line.
+bist_traffic_dir := $(VERIFY_DIR)/bist_traffic
+# The bench's delays are in nanoseconds, and the cell models, which set
+# their own time scale, come after it.
+bist_traffic_simulate = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --timescale 1ns/1ps \
+  $(call rtl_order,$(1)) $(verify_sram_models) tb/cca_tb.sv $(bist_traffic_dir)/cells.v --top cca_tb +test=bist_traffic \
+  > $(2) 2>&1
+
+.PHONY: bist-traffic bist-traffic-fault
+bist-traffic: $(RTL) $(verify_sram_models) tb/cca_tb.sv tests/cases/powerup_samples.hex tests/cases/powerup_words.hex
+	@start=$$SECONDS; \
+	rm -rf $(bist_traffic_dir) && mkdir -p $(bist_traffic_dir) && \
+	$(cell_models) --cell $(call rtl_cells,$(RTL)) --verilog $(bist_traffic_dir)/cells.v || exit 1; \
+	$(call bist_traffic_simulate,$(RTL),$(bist_traffic_dir)/simulation.log); \
+	status=$$?; \
+	grep -E "^(BENCH|FIGURE|case )" $(bist_traffic_dir)/simulation.log; \
+	echo "bist-traffic: $$((SECONDS - start)) s, log $(bist_traffic_dir)/simulation.log"; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $(bist_traffic_dir)/simulation.log
+
+# A copy of the RTL whose aligner sees bist_mode held at 0 takes samples in
+# bist_mode. The test must fail on it, on the alignment error that the
+# drops then set.
+bist_traffic_fault := $(bist_traffic_dir)/fault
+
+bist-traffic-fault: bist-traffic
+	@rm -rf $(bist_traffic_fault) && mkdir -p $(bist_traffic_fault)/rtl
+	cp $(RTL) $(bist_traffic_fault)/rtl/
+	sed -i 's/(core_ready && !bist_mode_registered)/(core_ready)/' $(bist_traffic_fault)/rtl/cca_top.sv
+	@grep -q "\.accepting *(core_ready)," $(bist_traffic_fault)/rtl/cca_top.sv || \
+	  { echo "bist-traffic-fault: the aligner's accepting input was not found in cca_top"; exit 1; }; \
+	start=$$SECONDS; \
+	log=$(bist_traffic_fault)/simulation.log; \
+	$(call bist_traffic_simulate,$(addprefix $(bist_traffic_fault)/rtl/,$(notdir $(RTL))),$$log); \
+	grep -E "^BENCH" $$log; \
+	echo "bist-traffic-fault: $$((SECONDS - start)) s, log $$log"; \
+	if grep -q "^BENCH PASS" $$log; then \
+	  echo "bist-traffic-fault: the test passed an aligner that takes samples in bist_mode"; exit 1; \
+	fi; \
+	if ! grep -qE "^BENCH FAIL test=bist_traffic .*fell silent.*STATUS reads 0x0000000[37]," $$log; then \
+	  echo "bist-traffic-fault: the run did not fail on the alignment error"; exit 1; \
+	fi; \
+	echo "bist-traffic-fault: the test failed on the alignment error, as it must"
