@@ -3,7 +3,7 @@
 # and the channelizer's flow with the checks on its results. Every step runs,
 # whatever failed before it, and ci fails if any step did.
 CI_LANE_1 := model function-channelizer
-CI_LANE_2 := detector-sim detector-sim-fault latency products function-detector early-cca_top
+CI_LANE_2 := detector-sim detector-sim-fault latency products aligner function-detector early-cca_top
 CI_LANE_3 := function-cca_top
 CI_LANE_4 := place-channelizer floorplan-check equivalence-channelizer early-channelizer early-detector
 CI_LANES := 1 2 3 4
@@ -76,6 +76,9 @@ ci-latency:
 # that the two sign-off mutants it can't catch change no rounded bit.
 ci-products:
 	$(MAKE) --no-print-directory products-sim-fault products-equivalent VERIFY_THREADS=$(THREADS)
+
+ci-aligner:
+	$(MAKE) --no-print-directory aligner-sim-fault bist-traffic-fault VERIFY_THREADS=$(THREADS)
 
 # CHANNELIZER FLOW
 # Placement ends with the flow's own checks: unconstrained endpoints,

@@ -25,6 +25,7 @@ own-checks: route-cca_top $(addprefix signoff-,$(LEVELS))
 	$(MAKE) clock-targets
 	$(MAKE) spares
 	$(MAKE) latency-1200
+	$(MAKE) aligner-sim bist-traffic
 
 # CLOCK TARGETS
 # The insertion delay, skew, SRAM lead and test clock balance of the
