@@ -10,6 +10,19 @@ top's own LEF and Liberty were written::
 
    make handoff THREADS=8
 
+Release 2.1
+-----------
+
+In the release 2.1 run (``runs/release-2.1.rst``) ``make handoff
+THREADS=8`` ran in the clone after ``make signoff``, brought to 23e9c5b,
+and ended with exit code 0 in 163 s. The partitions' views are release
+2.0's, and the top's are new. All 54 figures read back equal sign-off's
+within 0.001 ps::
+
+   handoff: channelizer in the top's GDS, 4 placed, 330606 instances and 237956 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 136954 instances and 107760 shapes as in its own GDS
+   handoff: 72 files in build/handoff/manifest.txt
+
 Release 2.0
 -----------
 

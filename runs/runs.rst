@@ -619,3 +619,33 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 5,380 on the SRAMs
      - 691.3 (own logic, with 60 spare cells)
      - 5520b39
+   * - release-2.1
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - sign-off +48.2
+     - 0
+     - sign-off +5.3
+     - not read
+     - 0
+     - 3,841.7 (with 240 spare cells)
+     - f12d3fd
+   * - release-2.1
+     - detector
+     - whole sign-off, SIGNOFF PASS
+     - sign-off +29.9
+     - 0
+     - sign-off +5.5
+     - not read
+     - 0
+     - 1,771.4 (with 100 spare cells)
+     - f12d3fd
+   * - release-2.1
+     - cca_top
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc; clock targets miss the top's clk skew (40.5 ps, 35 at most)
+     - +31.3 (sign-off +31.3; flat +30.0)
+     - 0
+     - +11.5 (sign-off +12.0; flat +5.2)
+     - not read
+     - M4.W.3 5,226 on the SRAMs
+     - 707.0 (own logic, with 60 spare cells)
+     - f12d3fd

@@ -14,60 +14,79 @@ memory BIST on all 24 SRAMs and full scan. Releases 1.0 to 1.4 are the
 
 ![cca_top routed](doc/images/cca_top_routed.png)
 
-The top as routed in the release 2.0 run: four channelizers in a row along
+The top as routed in the release 2.1 run: four channelizers in a row along
 the south edge under their chain pins, the detector in the north band with
 the metric buses entering its south edge, and the PLL keep-out on the east
 edge, which only the M8 and M9 supply straps cross.
 
 ## Status
 
-The layouts and figures are those of **release 2.0**, from one `make
-signoff` of a fresh clone of 5520b39 and `make handoff` of the same clone
-(`runs/release-2.0.rst`). Release 2.0 is the 1.2 GHz grade of release 1.4:
-the same function, registers, outlines, pin sides and partition places,
-every level laid out again from the RTL at 833 ps. The half-bin rotator's
-and the FFT twiddle's multiplies are split across their two existing stages,
-which the speed-grade trial called for (`runs/speed-grade-trial.rst`), and
-every cycle count stays.
+The layouts and figures are those of **release 2.1**, from one `make
+signoff` of a fresh clone of f12d3fd and `make handoff` of the same clone
+brought to 23e9c5b (`runs/release-2.1.rst`). Release 2.1 mends two defects
+of the top's own logic at 1.2 GHz: the input aligner forms its sets at all
+times and keeps them through either reset alone, so a core that turns
+ready or a chain whose mask bit is set takes whole sets, and the APB port
+and the whole `pclk` side leave an APB reset at the same edge. `ID` reads
+0xCCA70003. The partitions are release 2.0's, and the top is laid out
+again.
 
 The design is **not signed off**. The channelizer and the detector end
-`SIGNOFF PASS` (29 and 28 checks). The top ends `SIGNOFF OPEN`: 29 checks
-pass, and `drc` is open on its tool row in `signoff/pending`. The kit ships
-its SRAMs without layout; sign-off takes a level's own black-box SRAMs as
-their LEF pins, but not the SRAMs inside a partition's GDS at the top, so
-the top's DRC counts 5,380 M4 pads of the supply vias onto their pins (rule
-M4.W.3), all inside the 24 SRAM outlines, which `make sram-markers` checks.
-Drawing the LEF's pin shapes in the SRAM cells breaks M4.S.2 at the pin
-edges (`runs/sram-pins.rst`). Every own check passes.
+`SIGNOFF PASS` (28 and 27 checks; `lock` had nothing to compare in the
+clone, and `signoff lock` passes in the tree). The top ends `SIGNOFF
+OPEN`: 28 checks pass, and `drc` is open on its tool row in
+`signoff/pending`. The kit ships its SRAMs without layout; sign-off takes
+a level's own black-box SRAMs as their LEF pins, but not the SRAMs inside
+a partition's GDS at the top, so the top's DRC counts 5,226 M4 pads of the
+supply vias onto their pins (rule M4.W.3), all inside the 24 SRAM
+outlines, which `make sram-markers` checks. Drawing the LEF's pin shapes
+in the SRAM cells breaks M4.S.2 at the pin edges (`runs/sram-pins.rst`).
+One own check fails: the top's `clk` registers have 40.5 ps of skew
+against the specification's 35 ps (release 2.0: 28.0 ps); the top's tree
+was rebuilt on the new placement and is not yet evened. The pending list
+is locked, so the miss stands here and in the run record.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833 ps), SS, 5% OCV | sign-off setup WNS: channelizer +48.2 ps, detector +29.9 ps, top +81.4 ps; flat `func` and `bist` SS +30.0 ps, `shift` SS +438.0 ps | release-2.0 |
-| hold at SS and FF | sign-off hold WNS at FF: channelizer +5.3 ps, detector +5.5 ps, top +12.2 ps (at SS +19.1, +17.5, +24.3 ps), every mode; flat +5.2 ps at FF and +21.8 ps at SS in every mode | release-2.0 |
-| flow's hold repair margins at FF on sign-off's parasitics: 5 ps in the partitions, 10 ps at the top | +5.3, +5.5 and +12.2 ps | release-2.0 |
-| insertion delay and skew at SS | channelizer 249.4 ps, skew 15.9 ps; detector 187.8 ps, 18.3 ps; top `clk` registers 377.3 ps, 28.0 ps; partition registers through the top 395.3 to 402.2 ps; SRAM clock pins 50.5 to 56.3 ps ahead of their registers; `pclk` 6.7 ps ahead of `clk`, skew 9.1 ps (all 14 targets met) | release-2.0 |
+| core clock 1.2 GHz (833 ps), SS, 5% OCV | sign-off setup WNS: channelizer +48.2 ps, detector +29.9 ps, top +31.3 ps; flat `func` and `bist` SS +30.0 ps, `shift` SS +425.0 ps | release-2.1 |
+| hold at SS and FF | sign-off hold WNS at FF: channelizer +5.3 ps, detector +5.5 ps, top +12.0 ps (at SS +19.1, +17.5, +29.6 ps), every mode; flat +5.2 ps at FF and +21.8 ps at SS in every mode | release-2.1 |
+| flow's hold repair margins at FF on sign-off's parasitics: 5 ps in the partitions, 10 ps at the top | +5.3, +5.5 and +12.0 ps | release-2.1 |
+| insertion delay and skew at SS | channelizer 249.4 ps, skew 15.9 ps; detector 187.8 ps, 18.3 ps; top `clk` registers 387.4 ps, skew **40.5 ps, over the 35 ps target**; partition registers through the top 385.8 to 420.9 ps; SRAM clock pins 50.5 to 56.3 ps ahead of their registers; `pclk` 22.1 ps ahead of `clk`, skew 8.3 ps (13 of 14 targets met) | release-2.1 |
 | utilization at RTL freeze: channelizer 53%, detector 58% | 54.4%, 59.1% on the floorplan, in the fixed outlines | release-2.0 |
 | die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-2.0 |
 | SLVT at most 28% of cells | 21.0% of the 111,526 function cells of the routed design (channelizer 23.2%, detector 10.3%, top 2.5%) | release-2.0 |
 | about 128,000 cells | 101,097 synthesized at `TAPS` = 12 (4 x 22,481, 8,877 and 2,296), the nearest legal size; the planned size is corrected to it | first-synthesis; release-2.0 |
-| latency at most 160 cycles | 154 cycles with the 320 Msps case paced at 1.2 GHz, 156 with two cycles of chain skew; 142 worst over the bench runs, 132 in the workload | release-2.0 |
+| latency at most 160 cycles | 154 cycles with the 320 Msps case paced at 1.2 GHz, also 154 with two cycles of chain skew; 142 worst over the bench runs, 132 in the workload | release-2.1 |
 | one sample in three cycles | 3.00 measured | release-2.0 |
 | BIST of 24 macros under 50,000 cycles | 2,665 cycles, per-macro status over APB | release-2.0 |
 | 50 ps setup slack at every SRAM pin, BIST in place | worst +270.5 ps over 1,536 input pins, +510.0 ps over 1,264 outputs, `func` SS, flat | release-2.0 |
 | metric path in one cycle | 340 paths register to register, worst slack +368.1 ps | release-2.0 |
 | port registers of a clock within 30 ps | `clk` 11.2 ps, `pclk` 6.5 ps (flat, SS) | release-2.0 |
 | scan chains of at most 1,000 flops, within 10% | channelizer 8 x 475-512, detector 4 x 542-567, top 3 x 285-296, spare flops on no chain; all 39 chains shift end to end on the routed netlists | release-2.0 |
-| every flop known after reset | 18,931 of 18,931 flop bits known, no control output unknown | release-2.0 |
-| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.41%, detector 0.18%, top 1.67% with the partitions loaded at their own runs' power (worst rail) | release-2.0 |
+| every flop known after reset | 18,941 of 18,941 flop bits known, no control output unknown | release-2.1 |
+| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.41%, detector 0.18%, top 1.66% with the partitions loaded at their own runs' power (worst rail) | release-2.1 |
 | coverage 90% of lines and branches | 98.6% of lines, 96.4% of branches (top bench over all modules); the detector's benches 100.0% and 97.5% | release-2.0 |
-| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 27 of 30 and 16 of 20, detector 30 of 30 and 20 of 20 (top bench and detector simulation), top 28 of 30 and 16 of 20 | release-2.0 |
+| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 27 of 30 and 16 of 20, detector 30 of 30 and 20 of 20 (top bench and detector simulation), top 27 of 30 and 14 of 20; the top's two survivors in the aligner are caught by `make aligner-sim-fault` and `make bist-traffic-fault` | release-2.1 |
 | spare cells, about 1% of each level's cells | channelizer 240 (24 clusters), detector 100 (10), top 60 (6), all free; every point within 24.4, 19.7 and 138.4 um of a spare of each kind (targets 26, 22 and 150 um) | release-2.0 |
-| power | channelizer 47.67 mW, detector 2.56 mW, top 195.3 mW in all with the partitions, on the workload at TT; without the SRAMs 52.47 mW over the design | release-2.0 |
+| power | channelizer 47.67 mW, detector 2.56 mW, top 195.2 mW in all with the partitions, on the workload at TT | release-2.1 |
 
 Open and thin points:
 
 - `drc` at the top, the tool item above.
-- `make hold-buffers` counts 31 of the top's 700 hold buffers as unneeded
+- The top's `clk` skew, 40.5 ps against 35 ps (the clock targets check).
+  The latest registers are two bits of the configuration crossing's core
+  values (415.4 ps) and the first two BIST pipelines (404 ps), the
+  earliest 374.9 ps. It takes the top's tree evened at those leaves and a
+  new top sign-off (`runs/release-2.1.rst`).
+- The top's setup at SS is +31.3 ps against release 2.0's +81.4 ps, on the
+  path from a channelizer's `ready` to `core_ready`, which now also drives
+  the aligner's forwarding.
+- A chain that lags its set by two cycles when its mask bit is set joins
+  one set late, which the interface specification states; both resets
+  together clearing the aligner are shown by a simulation only.
+- CI passed 14 of 14 at the release build commit in 1,772 s beside the
+  release run, past the 20-minute aim, and was not timed alone since.
+- Release 2.0's counts: `make hold-buffers` counted 31 of the top's 700 hold buffers as unneeded
   by its 10 ps margin on placement parasitics. They come from the 2 ps
   that the top's routed ECO stage repairs beyond the margin, because the
   flow and sign-off pick the port budgets' reference register 1.1 ps apart
@@ -89,8 +108,10 @@ Open and thin points:
 - The SRAM figures rest on the kit's abstract, typical-only SRAM views
   (derated by 10%), so they are estimates.
 
-Figures come from the release 2.0 run unless the run column names another
-record in `runs/`. RTL freeze is declared at commit 8379c36, and the
+Figures come from the release 2.1 run where the run column says so, and
+otherwise from the release 2.0 run, whose partitions release 2.1 keeps
+unchanged; the top's SLVT share, scan chains, spares and hold buffers were
+not counted again. RTL freeze is declared at commit 8379c36, and the
 outlines that the utilization targets then gave, 65.34 x 164.16 um for the
 channelizer and 113.67 x 23.76 um for the detector, are fixed from release
 2.0 on; the die is 371.09 x 231.12 um (85,767 um2, 1.61 : 1). The RTL has
@@ -102,6 +123,7 @@ section "RTL change after the freeze").
 
 | release | clock | commit (tag) | built from | record |
 |---|---|---|---|---|
+| 2.1 | 1.2 GHz | the commit that adds `runs/release-2.1.rst` | f12d3fd | `runs/release-2.1.rst` |
 | 2.0 | 1.2 GHz | the commit that adds `runs/release-2.0.rst` (`v2.0`) | 5520b39 | `runs/release-2.0.rst` |
 | 1.4 | 1.0625 GHz | e037dce (`v1.4`) | 8d5c55c | `runs/release-1.4.rst` |
 | 1.3 | 1.0625 GHz | 77da6d8 (`v1.3`) | a39d270 | `runs/release-1.3.rst` |
@@ -115,7 +137,7 @@ checked out at its commit, with an empty build folder:
 
     git clone ... cca && cd cca && git checkout COMMIT
     make -k -j3 signoff THREADS=8 SIGNOFF_JOBS=7
-    make handoff THREADS=8        # releases 1.0 to 1.3 and 2.0
+    make handoff THREADS=8        # releases 1.0 to 1.3, 2.0 and 2.1
     make eco-handoff THREADS=8    # release 1.4
 
 Releases 1.0 to 1.4 rebuild with their own sources: at release 1.2, `make
@@ -163,11 +185,15 @@ The test command, which CI runs, is:
 
 It runs the model tests, the detector's own simulation and its fault runs,
 the 1.2 GHz latency runs, the rotator and twiddle products bench with its
-mutants and the rounding proof, the functional sign-off checks (lock,
+mutants and the rounding proof, the aligner's unit bench and the
+BIST-beside-traffic test with their mutants, the functional sign-off checks (lock,
 design, bench, mutants) at every level, the channelizer's flow through
 placement with its checks, the floorplan and scan check, the equivalence
 proof of the placed channelizer and the early sign-off of every level, and
-ends with a count of passed and failed steps. At the release 2.0 build commit
+ends with a count of passed and failed steps. At the release 2.1 build
+commit (f12d3fd), before the aligner step joined, it passed 14 of 14 steps
+in 1,772 s beside the release run, past the aim, the top's and the
+channelizer's functional checks taking 1,758 and 1,770 s. At the release 2.0 build commit
 (5520b39) it passed 14 of 14 steps in 1,103 s in a fresh clone with an
 empty `HOME`, through `.ci/run`, beside the release run, within the
 20-minute aim; the channelizer's functional checks with their mutants took
