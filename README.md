@@ -6,7 +6,7 @@ a 16-branch polyphase filter bank and a 16-point FFT into sixteen 20 MHz
 subchannels. Per subchannel, a short-training-field correlator (lag 16,
 window 32) and a 4 us energy integrator feed a detector, which reports a
 52-bit CCA word (packet-detect and energy-detect busy, the puncturing bitmap
-and primary 20/40/80/160 busy) once per FFT frame. Release 2.0 runs at
+and primary 20/40/80/160 busy) once per FFT frame. Releases 2.0 and 2.1 run at
 1.2 GHz (833 ps) in ASAP7, with an APB register file on a 100 MHz clock,
 memory BIST on all 24 SRAMs and full scan. Releases 1.0 to 1.4 are the
 1.0625 GHz grade of the same block. It has two hardened partitions,
