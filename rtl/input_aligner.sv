@@ -63,7 +63,7 @@ module input_aligner (
   // when the members hold nothing, or hold a set whose oldest sample came in the cycle before
   // (the chain then joins that set and holds its release for a cycle), or hold an older set that
   // leaves in this cycle (the chain then starts the next set). Its samples before that are
-  // dropped. A joining chain is thus taken to lead its set or to lag it by at most one cycle.
+  // dropped. A joining chain is thus taken to be within one cycle of its set.
   logic       members_hold;
   logic       members_fresh;
   logic       members_complete;
@@ -83,11 +83,36 @@ module input_aligner (
     assign joining[c] = mask[c] && !member[c] && sample_valid[c] && join_open;
   end
 
+  // COMMON START
+
+  // A pause is a cycle in which no sample of an enabled chain arrives and no member holds a
+  // sample. In a cycle that follows four cycles of pause, every enabled chain becomes a member,
+  // so chains that start together are paired from their first samples whatever their skew. Both
+  // resets together leave the aligner as after a pause. In traffic at one sample in three or four
+  // cycles no run of pause reaches four cycles, and the joining rule alone applies.
+  localparam int unsigned PAUSE_CYCLES = 4;
+
+  logic [2:0] pause_count;
+  logic       pause_cycle;
+  logic       paused;
+
+  assign pause_cycle = (mask & sample_valid) == 4'b0000 && !members_hold;
+  assign paused      = pause_count == 3'(PAUSE_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!pairing_reset_n)
+      pause_count <= 3'(PAUSE_CYCLES);
+    else if (!pause_cycle)
+      pause_count <= 3'd0;
+    else if (!paused)
+      pause_count <= pause_count + 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!pairing_reset_n)
       member <= 4'b0000;
     else
-      member <= mask & (member | joining);
+      member <= mask & (member | joining | {4{paused}});
   end
 
   // RELEASE AND DROP

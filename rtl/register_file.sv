@@ -97,7 +97,7 @@ module register_file (
   always_comb begin
     apb_prdata = '0;
     case (word)
-      ID:           apb_prdata = 32'hCCA7_0003;
+      ID:           apb_prdata = 32'hCCA7_0004;
       CHAIN_MASK:   apb_prdata[3:0] = chain_mask;
       PD_THRESHOLD: apb_prdata[15:0] = pd_threshold;
       POWER_FLOOR:  apb_prdata[21:0] = power_floor;
