@@ -446,9 +446,10 @@ in its section "Reset behaviour":
   transferred to the core, which keeps running, and the detector applies them
   at its next frame boundary. The aligner keeps its sets.
 
-Only both resets together, as at power-up, clear the aligner's sets, so that
-the chains join again by the rules of the interface specification's section
-"Input aligner". A scan shift must therefore be followed by both resets
+Only both resets together, as at power-up, clear the aligner's sets. The
+aligner then stands as after a pause, so chains that start after the resets
+are paired from their first samples (interface specification, section
+"Input aligner"). A scan shift must therefore be followed by both resets
 together before functional traffic.
 
 A configuration handshake cut by either reset restarts from the side that

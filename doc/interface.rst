@@ -649,12 +649,28 @@ samples that arrives in a cycle in which one of these holds:
   set.
 
 Its samples before then are dropped, and no alignment error is set for them.
-A joining chain is thus taken to lead the set that it joins or to lag it by
-at most one cycle. At a sample interval of three or four cycles, a chain that
-lags by two cycles can't be told from one that leads. It joins one set late,
-and the alignment error then shows at the next pause in traffic. After
-power-up the aligner's mask is 0 until the first configuration arrives, and
-then every enabled chain joins by the same rule.
+A joining chain is thus taken to be within one cycle of its set. In traffic,
+a chain two cycles behind joins one set late, and a chain two cycles ahead
+joins one set early where the members' samples come three cycles apart. The
+alignment error then shows at the next pause in traffic. These cases arise
+only for a chain whose bit is set while traffic runs, because a start after
+a pause is common to every enabled chain.
+
+A cycle of pause is one in which no sample of an enabled chain arrives and no
+member holds a sample. In every cycle that follows four cycles of pause, each
+chain whose bit is set becomes a member, from the next cycle on. Both resets
+together leave the aligner as after four cycles of pause. Chains that start
+after such a pause, at power-up, after both resets, after ``CHAIN_MASK``
+bits are set while the chains are paused, or when traffic resumes, are
+therefore all members from their first samples, and their sets hold one
+sample number on every chain for any skew of up to two cycles. At one sample
+in three or four cycles, continuous traffic leaves at most two cycles of pause
+in a row, so only the joining rule applies there. At longer intervals a gap
+between samples can be such a pause, and it changes nothing for chains that
+are already members. An enabled chain that
+doesn't send becomes a member after a pause too, and then every set waits for
+it and is dropped as beyond the tolerated skew, with the alignment error:
+mask such a chain out.
 
 Chain skew of up to two cycles among the members is tolerated. If the oldest
 sample of a member has waited three cycles while another member has none,
@@ -701,7 +717,7 @@ low at E3, E4 and E5 and high again at E6. At the port:
      - ``ID``
      - RO
      - 31:0
-     - 0xCCA70003
+     - 0xCCA70004
      - block identifier 0xCCA7 (31:16) and RTL revision (15:0)
    * - 0x004
      - ``CHAIN_MASK``
@@ -774,7 +790,9 @@ because its RTL change splits two multiplies across their existing stages
 and leaves every port, register, word and cycle count as release 1.4 has
 them. Release 2.1 reads 0x0003, because its change of the top's RTL can be
 seen at the ports: the aligner's first set when a chain starts (section
-"Input aligner") and the APB port at a reset.
+"Input aligner") and the APB port at a reset. Release 2.2 reads 0x0004,
+because its aligner pairs chains that start together after a pause from
+their first samples (section "Input aligner").
 
 Configuration transfer. Every write to a RW register starts a transfer of the
 whole configuration (mask, thresholds, floor, PIFS, primary) to the core by a
