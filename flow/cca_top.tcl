@@ -43,6 +43,10 @@ set test_clock_step 20
 # A partition clock pin gets a BUFx2 delay buffer, about 24 ps at SS, only
 # while it is early by more than half of that.
 set pin_delay_step 24
+# The top's register tree is delayed in steps of one such buffer, about
+# 20 ps at SS, to the latest partition's port registers.
+set register_delay_cell BUFx4_ASAP7_75t_L
+set register_delay_step 20
 
 # On the routed top, a leaf of clk whose registers arrive earlier than this
 # before the mean of the top's clk registers gets delay buffers of this

@@ -14,23 +14,51 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 
 # TREE
-# Each partition's clock pin is a sink whose insertion delay the builder takes
-# from the partition's timing view (its clock tree path), so that the pin is
-# clocked early by the partition's own tree and the registers on both sides
-# of every boundary arrive together.
+# The builder balanced the partitions' clock pins, with the insertion delay of
+# their timing views, against the top's registers, and in some placements it
+# then delayed the whole tree 60 ps past what the farthest pin needs. The pins
+# therefore leave the clock net while the tree is built for the top's
+# registers alone, and then get a net of their own from the port, buffered
+# for its length.
+set clk_net [[$block findBTerm clk] getNet]
+set partition_clock_pins {}
+foreach iterm [$clk_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_clock_pins $iterm
+  }
+}
+foreach iterm $partition_clock_pins {
+  $iterm disconnect
+}
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-M6
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 25 -apply_ndr none
+
+# PARTITION CLOCK NET
+set clk_net [[$block findBTerm clk] getNet]
+set register_roots [lmap iterm [$clk_net getITerms] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_partitions]
+set partition_net [odb::dbNet_create $block clknet_partitions]
+$partition_net setSigType CLOCK
+[$partition_root findITerm A] connect $clk_net
+[$partition_root findITerm Y] connect $partition_net
+foreach iterm $partition_clock_pins {
+  $iterm connect $partition_net
+}
+set port [[$block findBTerm clk] getBBox]
+$partition_root setLocation [expr {[$port xMin] - 1000}] [expr {[$port yMin] - 6000}]
+$partition_root setPlacementStatus PLACED
+repair_clock_nets
 source flow/scan_reorder.tcl
 detailed_placement
 
 # PARTITION PINS
-# The builder takes a partition's insertion delay as its longest clock path,
-# which is longer than the path to its port registers. Each pin that it left
-# early gets buffers ahead of it until the port registers behind it meet the
-# top's own port registers within half a buffer's delay.
+# Each pin whose port registers arrive early gets buffers ahead of it until
+# they meet the top's own port registers within half a buffer's delay.
 set ::clock_tree_built 1
 read_modes
 set_scene func_slow
@@ -74,6 +102,32 @@ proc report_arrivals {stage} {
 
 estimate_parasitics -placement
 report_arrivals "tree built"
+
+# REGISTER TREE DELAY
+# The registers' tree is shorter than the farthest partition pin's branch
+# with that partition's own tree behind it. Delay buffers ahead of the
+# tree's root bring the top's port registers to the latest partition's.
+set latest 0.0
+dict for {pattern latency} $pin_latency {
+  foreach pin [get_pins $pattern] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $latency)}]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+for {set round 0} {$round < 12} {incr round} {
+  if {[lindex [port_register_arrival clk] 1] > $latest - $register_delay_step / 2} {
+    break
+  }
+  set driver [[$block findBTerm clk] getBBox]
+  insert_buffer -buffer_cell $register_delay_cell -load_pins $register_roots -buffer_name clock_register_delay \
+    -net_name clock_register_delay \
+    -location [list [expr {[$driver xMin] / double($dbu) + 1.0 + $round * 0.6}] [expr {[$driver yMin] / double($dbu) - 4.0}]]
+  estimate_parasitics -placement
+}
+puts [format "register tree delay: %d buffers, port registers %.1f ps, latest partition port registers %.1f ps" \
+  $round [lindex [port_register_arrival clk] 1] $latest]
+detailed_placement
+estimate_parasitics -placement
 set target [lindex [port_register_arrival clk] 1]
 set delay_cell BUFx2_ASAP7_75t_L
 dict for {pattern latency} $pin_latency {
