@@ -438,16 +438,19 @@ CHAINS = 4
 BUFFER_DEPTH = 2
 SET_SPACING = 3
 SKEW_WAIT = 3
+PAUSE_CYCLES = 4
 
 
-def aligner_cycles(arrivals, masks, members=0):
+def aligner_cycles(arrivals, masks, members=0, pause=PAUSE_CYCLES):
     """The input aligner cycle by cycle, whether or not the core takes sets.
 
     Cycle t holds arrivals[t], a 4-bit value of the chains whose samples
     reach the aligner from the top's input register, and masks[t], the
     aligner's mask. members gives the chains that take part in sets before
-    cycle 0, with empty buffers. Each chain's samples are numbered from 0 in
-    order of arrival, dropped ones included.
+    cycle 0, with empty buffers, and pause the cycles of pause that end just
+    before cycle 0, of which four or more count as four. The defaults are the
+    aligner as both resets together leave it. Each chain's samples are
+    numbered from 0 in order of arrival, dropped ones included.
 
     Yields (numbers, dropped) for each cycle: numbers is None, or for a set
     released in that cycle the sample number of each member and None for
@@ -484,6 +487,11 @@ def aligner_cycles(arrivals, masks, members=0):
             elif release:
                 joined.append(c)
 
+        # a pause is a cycle without an enabled chain's sample or a held one
+        paused = pause >= PAUSE_CYCLES
+        pause_cycle = (valid & mask) == 0 and not holding
+        pause = min(pause + 1, PAUSE_CYCLES) if pause_cycle else 0
+
         # release, or drop beyond the tolerated skew
         stale = any(t - held[c][0][1] >= SKEW_WAIT for c in holding)
         skew_drop = not release and stale and len(holding) < len(current)
@@ -510,10 +518,16 @@ def aligner_cycles(arrivals, masks, members=0):
                 dropped = True
                 continue
             held[c].append((number, t))
+
+        # after four cycles of pause every enabled chain is a member from the next cycle
+        if paused:
+            for c in range(CHAINS):
+                if mask >> c & 1:
+                    member[c] = True
         yield numbers, dropped
 
 
-def aligner(arrivals, masks, taking, members=0):
+def aligner(arrivals, masks, taking, members=0, pause=PAUSE_CYCLES):
     """Sets that the core takes from the input aligner.
 
     The arguments are those of aligner_cycles, with taking[t] true while the
@@ -525,7 +539,7 @@ def aligner(arrivals, masks, taking, members=0):
     """
     sets = []
     error = False
-    for t, ((numbers, dropped), take) in enumerate(zip(aligner_cycles(arrivals, masks, members), taking)):
+    for t, ((numbers, dropped), take) in enumerate(zip(aligner_cycles(arrivals, masks, members, pause), taking)):
         if take and numbers is not None:
             sets.append((t, numbers))
         if take and dropped:

@@ -1,3 +1,4 @@
+import itertools
 import sys
 import traceback
 from pathlib import Path
@@ -536,9 +537,11 @@ def test_aligner_counts_drops_only_while_taking():
     assert all(numbers[0] == numbers[3] + 1 for _, numbers in sets) and error
 
 
-# After power-up every chain joins from a mask of 0. In step all four join at
-# one sample, and a chain that lags by two joins one set late.
-def test_aligner_first_mask_after_power_up():
+# A mask of 0 makes every cycle a pause, so a first mask that arrives in
+# traffic makes every enabled chain a member at once. In step all four pair
+# from the next sample. Chains 0 and 1, whose first samples came before the
+# mask and two cycles ahead of chains 2 and 3, are paired one sample ahead.
+def test_aligner_first_mask_in_traffic():
     arrivals, launches = stream(30, 320, [0, 0, 0, 0])
     for cycle in range(int(launches[5]), int(launches[7]) + 1):
         sets, error = model.aligner(arrivals, enable_at(arrivals, cycle, 0x0), [True] * len(arrivals))
@@ -546,6 +549,121 @@ def test_aligner_first_mask_after_power_up():
     arrivals, launches = stream(30, 3, [0, 0, 2, 2])
     sets, error = model.aligner(arrivals, enable_at(arrivals, 2, 0x0), [True] * len(arrivals))
     assert all(numbers[0] == numbers[2] + 1 for _, numbers in sets) and error
+
+
+# PAUSE RULE
+def lagging(late, lag=2):
+    return [lag if c == late else 0 for c in range(4)]
+
+
+def restart(pace, first_delays, second_delays, count=30, gap=20):
+    """Two streams of count samples with gap idle cycles after the first one's last arrival, and the cycle that starts the second."""
+    first, _ = model.arrival_cycles(rate_intervals(count - 1, pace), first_delays)
+    second, _ = model.arrival_cycles(rate_intervals(count - 1, pace), second_delays)
+    return first + [0] * gap + second + [0] * 12, len(first) + gap
+
+
+def numbered_sets(count):
+    return [(n,) * 4 for n in range(count)]
+
+
+# Both resets leave the aligner as after a pause, and the first mask arrives
+# while no chain sends. Chains that then start together, with any skew of up
+# to two cycles, pair from their first samples, and no sample is left over
+# when the traffic stops.
+def test_aligner_power_up_start():
+    count = 40
+    for pace in (3, 320):
+        for delays in itertools.product(range(3), repeat=4):
+            if min(delays) != 0:
+                continue
+            arrivals, _ = stream(count, pace, list(delays))
+            arrivals = [0] * 6 + arrivals
+            sets, error = model.aligner(arrivals, enable_at(arrivals, 3, 0x0), [True] * len(arrivals))
+            assert [numbers for _, numbers in sets] == numbered_sets(count) and not error, (pace, delays)
+
+
+# CHAIN_MASK goes to 0 and back to 0xF while the chains are paused, the second
+# write reaching the aligner in every cycle of the pause. The chains, chain 3
+# two cycles behind, start again from their own next samples.
+def test_aligner_mask_cleared_and_set_in_a_pause():
+    count = 30
+    for pace in (3, 320):
+        arrivals, resumed = restart(pace, lagging(3), lagging(3), count)
+        cleared = resumed - 16
+        for written in range(cleared + 1, resumed + 1):
+            masks = [0x0 if cleared <= t < written else 0xF for t in range(len(arrivals))]
+            sets, error = model.aligner(arrivals, masks, [True] * len(arrivals))
+            assert [numbers for _, numbers in sets] == numbered_sets(2 * count) and not error, (pace, written)
+
+
+# Chain 3 is out of the mask while the others send, with chain 3 in step or
+# sending unheard two cycles behind, and its bit is set in every cycle of a
+# pause. From the restart it is in every set with its own sample number.
+def test_aligner_bit_set_in_a_pause():
+    count = 30
+    for pace in (3, 320):
+        for before in ([0, 0, 0, 0], lagging(3)):
+            arrivals, resumed = restart(pace, before, lagging(3), count)
+            for written in range(resumed - 18, resumed + 1):
+                masks = enable_at(arrivals, written, 0x7)
+                sets, error = model.aligner(arrivals, masks, [True] * len(arrivals))
+                expected = [(n, n, n, None) for n in range(count)] + numbered_sets(2 * count)[count:]
+                assert [numbers for _, numbers in sets] == expected and not error, (pace, before, written)
+
+
+# At one sample in three or four cycles no run of pause reaches four cycles,
+# so a chain two cycles behind whose bit is set in traffic still joins by the
+# joining rule alone, one set late, at either pace.
+def test_aligner_lag_of_two_in_traffic_joins_late():
+    for pace in (3, 4, 320):
+        arrivals, launches = stream(40, pace, lagging(3))
+        for cycle in range(int(launches[10]), int(launches[12]) + 1):
+            sets, error = model.aligner(arrivals, enable_at(arrivals, cycle, 0x7), [True] * len(arrivals),
+                                        members=0x7, pause=0)
+            joined = [numbers for _, numbers in sets if numbers[3] is not None]
+            assert joined and all(numbers[0] == numbers[3] + 1 for numbers in joined), (pace, cycle)
+            assert error
+
+
+# A chain two cycles ahead whose bit is set in traffic joins the members' set
+# that holds the sample before its own, where the members' samples come three
+# cycles apart, so it joins one set early. Four cycles apart it starts the
+# next set and pairs in step.
+def test_aligner_lead_of_two_in_traffic():
+    delays = [2, 2, 2, 0]
+    arrivals, launches = stream(40, 3, delays)
+    for cycle in range(int(launches[10]), int(launches[12]) + 1):
+        sets, error = model.aligner(arrivals, enable_at(arrivals, cycle, 0x7), [True] * len(arrivals),
+                                    members=0x7, pause=0)
+        joined = [numbers for _, numbers in sets if numbers[3] is not None]
+        assert joined and all(numbers[3] == numbers[0] + 1 for numbers in joined), cycle
+        assert error
+    arrivals, launches = stream(40, 4, delays)
+    for cycle in range(int(launches[10]), int(launches[12]) + 1):
+        sets, error = model.aligner(arrivals, enable_at(arrivals, cycle, 0x7), [True] * len(arrivals),
+                                    members=0x7, pause=0)
+        joined = [numbers for _, numbers in sets if numbers[3] is not None]
+        assert joined and all(in_one_set(numbers) for _, numbers in sets) and not error, cycle
+
+
+# Chain 3 is enabled and sends nothing. Samples five cycles apart leave three
+# cycles of pause between sets, and it stays out. Six cycles apart leave
+# four, it becomes a member, and the next set waits for it and is dropped.
+def test_aligner_pause_of_four_cycles():
+    arrivals, _ = stream(20, 5, [0, 0, 0, 0])
+    arrivals = [valid & 0x7 for valid in arrivals]
+    sets, error = model.aligner(arrivals, [0xF] * len(arrivals), [True] * len(arrivals), members=0x7, pause=0)
+    assert [numbers for _, numbers in sets] == [(n, n, n, None) for n in range(20)] and not error
+    arrivals, _ = stream(20, 6, [0, 0, 0, 0])
+    arrivals = [valid & 0x7 for valid in arrivals]
+    for pause in (0, 3):
+        sets, error = model.aligner(arrivals, [0xF] * len(arrivals), [True] * len(arrivals), members=0x7, pause=pause)
+        assert [numbers for _, numbers in sets] == [(0, 0, 0, None)] and error
+
+    # four cycles of pause just before the first samples count too
+    sets, error = model.aligner(arrivals, [0xF] * len(arrivals), [True] * len(arrivals), members=0x7, pause=4)
+    assert sets == [] and error
 
 
 # Two samples of one chain less than three cycles apart: the second waits
