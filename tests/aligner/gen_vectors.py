@@ -26,6 +26,7 @@ MISSED = 0.004
 JITTER = 0.005
 EXTRA = 0.003
 WIDE_SKEW = 0.1
+SILENT_CHAIN = 0.1  # of the bursts
 
 # Chances per cycle
 MASK_FLIP = 1 / 70
@@ -60,10 +61,11 @@ def traffic(rng, cycles):
         skew = [rng.randint(0, TOLERATED_SKEW) for _ in range(CHAINS)]
         if rng.random() < WIDE_SKEW:
             skew[rng.randrange(CHAINS)] = rng.randint(TOLERATED_SKEW + 1, DROP_SKEW)
+        silent = rng.randrange(CHAINS) if rng.random() < SILENT_CHAIN else None
         for interval in intervals(rng, rng.choice(PACES), count):
             for c in range(CHAINS):
                 chance = rng.random()
-                if chance < MISSED:
+                if chance < MISSED or c == silent:
                     continue
                 cycle = launch + skew[c]
                 if chance < MISSED + JITTER:

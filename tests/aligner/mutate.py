@@ -20,6 +20,25 @@ MUTANTS = {
     "join_not_at_release": (
         "  assign join_open        = !members_hold || join_into_set || members_release;",
         "  assign join_open        = !members_hold || join_into_set;"),
+    # a pause never makes the enabled chains members
+    "pause_term_stuck": (
+        "      member <= mask & (member | joining | {4{paused}});",
+        "      member <= mask & (member | joining);"),
+    "pause_limit_three": (
+        "  localparam int unsigned PAUSE_CYCLES = 4;",
+        "  localparam int unsigned PAUSE_CYCLES = 3;"),
+    "pause_limit_five": (
+        "  localparam int unsigned PAUSE_CYCLES = 4;",
+        "  localparam int unsigned PAUSE_CYCLES = 5;"),
+    "pause_limit_six": (
+        "  localparam int unsigned PAUSE_CYCLES = 4;",
+        "  localparam int unsigned PAUSE_CYCLES = 6;"),
+    "pause_ignores_holding": (
+        "  assign pause_cycle = (mask & sample_valid) == 4'b0000 && !members_hold;",
+        "  assign pause_cycle = (mask & sample_valid) == 4'b0000;"),
+    "pause_ignores_mask": (
+        "  assign pause_cycle = (mask & sample_valid) == 4'b0000 && !members_hold;",
+        "  assign pause_cycle = sample_valid == 4'b0000 && !members_hold;"),
 }
 
 parser = argparse.ArgumentParser(description="Apply one mutant to a copy of the input aligner's RTL.")
