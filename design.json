@@ -84,7 +84,7 @@
       "skew": "+test=skew",
       "fullscale": "+test=fullscale",
       "precision": "+test=precision",
-      "chain_start_apb_reset": "+test=aligner_ready,aligner_join,apb_reset_edges"
+      "chain_start_apb_reset": "+test=aligner_ready,aligner_join,apb_reset_edges,pause_start"
     }
   },
   "spec": "doc/specification.rst",

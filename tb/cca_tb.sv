@@ -14,7 +14,7 @@ module cca_tb;
   localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h024;
   localparam logic [11:0] BIST_FAIL_ADDRESS = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'hCCA70003;
+  localparam logic [31:0] ID_VALUE = 32'hCCA70004;
   localparam logic [3:0] CHAIN_MASK_DEFAULT = 4'hF;
   localparam logic [15:0] PD_THRESHOLD_DEFAULT = 16'h4000;
   localparam logic [21:0] POWER_FLOOR_DEFAULT = 22'h000040;
@@ -55,6 +55,7 @@ module cca_tb;
   localparam logic [3:0] EVENT_SWEEP_PRIMARY = 4'd11;  // argument: {resume delay in core cycles, primary}
   localparam logic [3:0] EVENT_PAUSE_PRIMARY = 4'd12;  // argument: primary
   localparam logic [3:0] EVENT_CORE_PULSE = 4'd13;     // argument: clk edges with rst_n low
+  localparam logic [3:0] EVENT_PAUSE_REMASK = 4'd14;   // argument: {write 0 first, chain mask}
 
   // PACES
   localparam int PACE_THREE = 0;
@@ -69,6 +70,7 @@ module cca_tb;
   localparam int BIST_SPECIFIED_CYCLES = 3000;
   localparam int WORD_DRAIN_CYCLES = 400;
   localparam int WORD_LATENCY_CYCLES = 200;
+  localparam int ERROR_SHOW_CYCLES = 48;    // a drop as the chains stop, through the status crossing
 
   // CLOCKS
   longint core_released_cycle = 0;
@@ -613,6 +615,16 @@ module cca_tb;
         apb_write(PRIMARY_ADDRESS, {28'h0, argument[3:0]});
         await_transfer();
       end
+      EVENT_PAUSE_REMASK: begin
+        pause(ERROR_SHOW_CYCLES);
+        expect_register(STATUS_ADDRESS, 32'h1, $sformatf("STATUS in the pause before sample %0d", launches));
+        if (argument[4]) begin
+          apb_write(CHAIN_MASK_ADDRESS, 32'h0);
+          await_transfer();
+        end
+        apb_write(CHAIN_MASK_ADDRESS, {28'h0, argument[3:0]});
+        await_transfer();
+      end
       default:
         fail($sformatf("case %s has an unknown event %0d", case_name, code));
     endcase
@@ -730,7 +742,7 @@ module cca_tb;
       code = line[83:80];
       argument = line[95:84];
       if (code inside {EVENT_PAUSE_SKEW, EVENT_PAUSE_MASK, EVENT_DEAD_CHAIN, EVENT_PAUSE_STATUS, EVENT_PAUSE_CONFIG,
-                       EVENT_PAUSE_SWEEP, EVENT_SWEEP_PRIMARY, EVENT_PAUSE_PRIMARY}) begin
+                       EVENT_PAUSE_SWEEP, EVENT_SWEEP_PRIMARY, EVENT_PAUSE_PRIMARY, EVENT_PAUSE_REMASK}) begin
         pause_event(code, argument);
         if (next_cycle <= cycle)
           next_cycle = cycle + 1;
@@ -1461,6 +1473,52 @@ module cca_tb;
     end
   endtask
 
+  // CHAINS STARTING AFTER A PAUSE
+  // Chain 3 sends every sample two cycles after chains 0 to 2, and they start
+  // together after power-up, after each CHAIN_MASK write of 0 and then 0xF in
+  // a pause, and after chain 3's bit is set in a pause. CHAIN_MASK keeps its
+  // reset value until the case writes it, so the mask that arrives while no
+  // chain sends is the default. A chain paired one sample late leaves a
+  // sample over at the next pause, which sets the alignment error, so STATUS
+  // is read in every pause once that drop can have reached it.
+  task automatic write_thresholds();
+    apb_write(PD_THRESHOLD_ADDRESS, {16'h0, case_pd_threshold});
+    apb_write(POWER_FLOOR_ADDRESS, {10'h0, case_power_floor});
+    apb_write(ED_THRESHOLD_ADDRESS, {10'h0, case_ed_threshold});
+    apb_write(PIFS_FRAMES_ADDRESS, {20'h0, case_pifs_frames});
+    apb_write(PRIMARY_ADDRESS, {28'h0, case_primary});
+    await_transfer();
+  endtask
+
+  task automatic pause_start_trial(input int pace, input string start);
+    await_ready(1'b1);
+    expect_register(CHAIN_MASK_ADDRESS, {28'h0, CHAIN_MASK_DEFAULT}, $sformatf("CHAIN_MASK after %s", start));
+    load_case("pause_start");
+    write_thresholds();
+    play(pace);
+    await_words();
+    expect_register(STATUS_ADDRESS, 32'h1, $sformatf("STATUS after the case from %s at %s", start,
+                    pace == PACE_320_MSPS ? "320 Msps" : "one sample in three cycles"));
+  endtask
+
+  // The second trial follows a stretch with scan_en at 1 and the chains
+  // silent, as in a shift, and both resets in the order of power-up.
+  localparam int SHIFT_CYCLES = 200;
+
+  task automatic test_pause_start();
+    start(1'b0);
+    pause_start_trial(PACE_THREE, "power-up");
+    for (int c = 0; c < 4; c++)
+      chain_delay[c] = 0;
+    @(negedge clk);
+    scan_en = 1'b1;
+    pause(SHIFT_CYCLES);
+    scan_en = 1'b0;
+    pause(2);
+    power_up(1'b0);
+    pause_start_trial(PACE_320_MSPS, "both resets after scan_en");
+  endtask
+
   // WATCHDOG
   initial begin
     int limit_us;
@@ -1502,6 +1560,7 @@ module cca_tb;
       "aligner_ready": test_aligner_ready();
       "aligner_join": test_aligner_join();
       "apb_reset_edges": test_apb_reset_edges();
+      "pause_start": test_pause_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -34,6 +34,7 @@ EVENT_PAUSE_SWEEP = 10
 EVENT_SWEEP_PRIMARY = 11
 EVENT_PAUSE_PRIMARY = 12
 EVENT_CORE_PULSE = 13
+EVENT_PAUSE_REMASK = 14
 
 # A word that no detector can issue: primary 20 busy with no subchannel busy.
 # It pads the shorter candidates of a case, so that a further word rules them out.
@@ -1001,6 +1002,92 @@ def apb_reset_edges():
     write_case("apb_reset_edges", sample_i, sample_q, config, [words])
 
 
+# CHAINS STARTING AFTER A PAUSE
+# Chain 3 sends every sample two cycles after chains 0 to 2 from the first
+# sample on, and the stream pauses four times. STATUS must read 0x1 in each
+# pause before CHAIN_MASK is written: 0 and then 0xF in the first two, 0x7 in
+# the third and 0xF in the fourth. The chains thus start together after a
+# pause at power-up or after both resets, twice after a mask of 0, and once
+# after chain 3's bit is set. On the model's aligner the last write of each
+# pause may reach the aligner in any cycle of the pause, at either pace, and
+# every set holds one sample number. The sensitive thresholds make chain 3
+# paired one sample late from any of these starts change the words.
+PAUSE_START_RESTARTS = (BRANCHES * 6 + 6, BRANCHES * 14 + 6, BRANCHES * 20 + 6, BRANCHES * 26 + 6)
+PAUSE_START_MASKS = ((True, 0xF), (True, 0xF), (False, 0x7), (False, 0xF))
+PAUSE_START_DELAYS = (0, 0, 0, 2)
+# The bench's pauses are longer, with the STATUS read and the transfers in them.
+PAUSE_START_GAP = 48
+POWER_UP_IDLE = 8
+
+
+def pause_start_aligner(pace, count, written):
+    """Arrivals and aligner masks of the case, each pause's last mask write arriving written cycles into it."""
+    spacing = intervals(pace, count)
+    launches = [POWER_UP_IDLE]
+    for n in range(1, count):
+        launches.append(launches[-1] + (PAUSE_START_GAP if n in PAUSE_START_RESTARTS else spacing[n - 1]))
+    arrivals = [0] * (launches[-1] + max(PAUSE_START_DELAYS) + 12)
+    for c, delay in enumerate(PAUSE_START_DELAYS):
+        for launch in launches:
+            arrivals[launch + delay] |= 1 << c
+
+    # the defaults arrive while no chain sends, and each pause starts once the last set has left
+    masks = [0x0] * 3 + [0xF] * (len(arrivals) - 3)
+    for restart, (clear, mask) in zip(PAUSE_START_RESTARTS, PAUSE_START_MASKS):
+        last = launches[restart - 1]
+        if clear:
+            masks[last + 6:last + written] = [0x0] * (written - 6)
+        masks[last + written:] = [mask] * (len(masks) - last - written)
+    return arrivals, masks
+
+
+def pause_start():
+    frames = 40
+    count = frames * BRANCHES
+    restarts = PAUSE_START_RESTARTS
+    out_from, out_until = restarts[2], restarts[3]
+
+    for pace in (PACE_THREE, PACE_320_MSPS):
+        for written in range(7, PAUSE_START_GAP + 1):
+            arrivals, masks = pause_start_aligner(pace, count, written)
+            sets, error = model.aligner(arrivals, masks, [True] * len(arrivals))
+            expected = [(n, n, n, None if out_from <= n < out_until else n) for n in range(count)]
+            assert [numbers for _, numbers in sets] == expected and not error, (pace, written)
+
+    stream = Stream(frames)
+    stream.noise(0, frames, 150, seed=63)
+    stream.training_field(0, frames, subchannel=3, amplitude=120)
+    stream.band_noise(0, frames, subchannel=12, amplitude=150, seed=64)
+    sample_i, sample_q = stream.samples()
+    aligner_masks = np.full(count, 0xF, dtype=np.int64)
+    aligner_masks[out_from:out_until] = 0x7
+    chain_metrics = metrics_of(sample_i, sample_q, aligner_masks)
+    config = sensitive_configuration(chain_metrics, BRANCHES, pifs_frames=4, primary=3)
+    schedule = [(0, config)] + [(mid_frame(restart), with_mask(config, mask))
+                                for restart, (_, mask) in zip(restarts, PAUSE_START_MASKS)]
+    words = issued_words(chain_metrics, schedule, count)
+
+    # Chain 3 one sample late from a start to the next pause: a zero in the
+    # first set, and its last sample left over
+    starts = [0, restarts[0], restarts[1], restarts[3]]
+    ends = [restarts[0], restarts[1], restarts[2], count]
+    changed = []
+    for first, end in zip(starts, ends):
+        late_i = sample_i.copy()
+        late_q = sample_q.copy()
+        late_i[3, first:end] = np.r_[0, sample_i[3, first:end - 1]]
+        late_q[3, first:end] = np.r_[0, sample_q[3, first:end - 1]]
+        late = issued_words(metrics_of(late_i, late_q, aligner_masks), schedule, count)
+        changed.append(sum(a != b for a, b in zip(words, late)))
+    assert all(changed), changed
+    print(f"pause_start: words changed by chain 3 paired late from each start: {changed}")
+
+    events = {0: (EVENT_PAUSE_SKEW, PAUSE_START_DELAYS[3] << 6)}
+    for restart, (clear, mask) in zip(restarts, PAUSE_START_MASKS):
+        events[restart] = (EVENT_PAUSE_REMASK, int(clear) << 4 | mask)
+    write_case("pause_start", sample_i, sample_q, config, [words], events=events)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench's stimulus and expected words into tests/cases.")
     parser.parse_args()
@@ -1023,6 +1110,7 @@ def main():
     for chain in range(CHAINS):
         aligner_join(chain)
     apb_reset_edges()
+    pause_start()
 
 
 if __name__ == "__main__":
