@@ -723,3 +723,63 @@ and the test that fails on release 2.0's RTL and passes on this one.
      - None in the benches. A simulation of the top with the request flop
        forced to 1 at power-up issued words with ``presetn`` low at two
        edges before ``rst_n`` rose, and none with three.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the aligner alone. J1 failed on release 2.1's RTL, and
+its test fails there and passes on this one. J2 corrects a statement of the
+interface specification and changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Chains 0 to 2 send sample k in cycle t_k and chain 3 in t_k + 2, at
+       one sample in three cycles or at 320 Msps, and they start together
+       after a pause: at power-up, where the default ``CHAIN_MASK`` arrives
+       while no chain sends, after both resets, after ``CHAIN_MASK`` is
+       written to 0 and back to 0xF in a pause, or after chain 3's bit is
+       set in a pause. Chain 3 became a member only with its own first
+       sample, which found the set of the others already released, so it
+       started the next set and was paired one sample late for as long as
+       traffic went on. At the next pause its last sample had no partner
+       and was dropped, and ``STATUS`` read 0x3.
+     - high
+     - Adopted. In every cycle that follows four cycles of pause, in which
+       no enabled chain sends and no member holds a sample, every enabled
+       chain becomes a member from the next cycle on. Both resets together
+       leave the aligner as after such a pause (interface specification,
+       section "Input aligner"). ``ID`` reads 0xCCA70004.
+     - ``pause_start`` in the top bench, in the sign-off run
+       ``chain_start_apb_reset``: its case at one sample in three cycles
+       from power-up and at 320 Msps from both resets after a stretch with
+       ``scan_en`` at 1, with ``STATUS`` read in each of the four pauses.
+       On release 2.1's aligner it fails at the first pause with
+       ``STATUS`` 0x3. Also the aligner's unit bench with six mutants of
+       the pause rule, and the model's tests of the rule.
+   * - J2
+     - The summary of the joining rule said that a joining chain is taken
+       to lead its set or to lag it by at most one cycle. A chain two
+       cycles ahead whose bit is set in traffic joins the set of the
+       sample before its own where the members' samples come three cycles
+       apart, so it joins one set early.
+     - low
+     - Specification statement: a joining chain is taken to be within one
+       cycle of its set. In traffic a chain two cycles behind joins one set
+       late, and one two cycles ahead joins one set early at a spacing of
+       three. After J1 both need a mask bit set while traffic runs.
+     - The model's aligner tests of a chain two cycles ahead (one set early
+       at three cycles, in step at four) and two cycles behind (one set
+       late at three and four cycles and at 320 Msps).
+
+The latency run at 1.2 GHz with chain 3 two cycles late reads 156 cycles
+again, as in release 2.0, where release 2.1 read 154 (limit 160). Release
+2.1 paired that chain one sample late from the start of the stream, so its
+sets did not wait for it. The run without skew still reads 154.
