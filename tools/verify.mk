@@ -258,7 +258,9 @@ aligner-sim: $(aligner_rtl) tests/aligner/aligner_tb.sv tests/aligner/gen_vector
 # are mutant:check. join_term_stuck is the sign-off's surviving mutant of
 # the joining term, stuck at 1.
 aligner_fault_dir := $(aligner_dir)/fault
-aligner_mutants := join_term_stuck:valid forward_ungated:valid join_no_wait:valid join_not_at_release:data
+aligner_mutants := join_term_stuck:valid forward_ungated:valid join_no_wait:valid join_not_at_release:data \
+  pause_term_stuck:valid pause_limit_three:valid pause_limit_five:valid pause_limit_six:valid \
+  pause_ignores_holding:valid pause_ignores_mask:valid
 
 aligner-sim-fault: aligner-sim tests/aligner/mutate.py
 	@start=$$SECONDS; \
