@@ -1502,7 +1502,9 @@ module cca_tb;
   endtask
 
   // The second trial follows a stretch with scan_en at 1 and the chains
-  // silent, as in a shift, and both resets in the order of power-up.
+  // silent, as in a shift, and both resets in the order of power-up. In a
+  // netlist the shift scrambles every flop, so the outputs count again only
+  // once the resets have acted, as after power-up from random state.
   localparam int SHIFT_CYCLES = 200;
 
   task automatic test_pause_start();
@@ -1511,11 +1513,12 @@ module cca_tb;
     for (int c = 0; c < 4; c++)
       chain_delay[c] = 0;
     @(negedge clk);
+    monitoring = 1'b0;
     scan_en = 1'b1;
     pause(SHIFT_CYCLES);
     scan_en = 1'b0;
     pause(2);
-    power_up(1'b0);
+    start(1'b0);
     pause_start_trial(PACE_320_MSPS, "both resets after scan_en");
   endtask
 
