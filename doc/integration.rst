@@ -11,13 +11,13 @@ listed in ``runs/handoff.rst``.
 Every figure names the run and commit that made it, as in ``runs/``. Unless
 another is named, the figures come from the release run of 2.0, one ``make
 signoff`` and ``make handoff`` from a fresh clone of 5520b39
-(``runs/release-2.0.rst``). Release 2.1 keeps the partitions and lays out
-the top again. Its run (``runs/release-2.1.rst``, a fresh clone of
-f12d3fd) gives the top's figures that moved: setup at SS +31.3 ps, hold at
-FF +12.0 ps, ``clk`` registers at 387.4 ps with 40.5 ps of skew, partition
-registers through the top at 385.8 to 420.9 ps, and ``pclk`` 22.1 ps ahead
+(``runs/release-2.0.rst``). Release 2.2 keeps the partitions and lays out
+the top again. Its run (``runs/release-2.2.rst``, a fresh clone of
+03deacf) gives the top's figures that moved: setup at SS +153.9 ps, hold at
+FF +11.2 ps, ``clk`` registers at 413.0 ps with 22.4 ps of skew, partition
+registers through the top at 405.1 to 431.2 ps, and ``pclk`` 16.3 ps ahead
 of ``clk``. The top's pin positions and clock figures below are release
-2.0's and must be read from the release 2.1 hand-off. The block is not signed off: the top's whole
+2.0's and must be read from the release 2.2 hand-off. The block is not signed off: the top's whole
 run ends ``SIGNOFF OPEN`` on one tool item of its DRC over the kit's SRAMs,
 which have no layout. The hand-off's parasitics are sign-off's, one file a
 level and corner.

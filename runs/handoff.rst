@@ -10,6 +10,19 @@ top's own LEF and Liberty were written::
 
    make handoff THREADS=8
 
+Release 2.2
+-----------
+
+In the release 2.2 run (``runs/release-2.2.rst``) ``make handoff
+THREADS=8`` ran in the clone of 03deacf after ``make signoff`` and ended
+with exit code 0 in 173 s. The partitions' views are release 2.0's, and
+the top's are new. All 27 read-back sessions gave sign-off's setup and
+hold slack::
+
+   handoff: channelizer in the top's GDS, 4 placed, 330606 instances and 237956 shapes as in its own GDS
+   handoff: detector in the top's GDS, 1 placed, 136954 instances and 107760 shapes as in its own GDS
+   handoff: 72 files in build/handoff/manifest.txt
+
 Release 2.1
 -----------
 

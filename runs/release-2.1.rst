@@ -50,7 +50,7 @@ Verdicts
        passed; clock targets failed 1 of 14 (top ``clk`` skew 40.5 ps
        against 35 ps)
 
-The clone lies outside the project's shared folder, so sign-off's ``lock``
+The clone held no locked copies, so sign-off's ``lock``
 check had nothing to compare (N/A) in the three runs. ``signoff lock`` in
 the working tree at the record commit passed (44 files, 0 changed).
 Excerpts are in ``runs/excerpts/*-release-2.1.txt``.

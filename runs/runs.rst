@@ -649,3 +649,33 @@ clocks and placement parasitics. Each run has a record beside this table.
      - M4.W.3 5,226 on the SRAMs
      - 707.0 (own logic, with 60 spare cells)
      - f12d3fd
+   * - release-2.2
+     - channelizer
+     - whole sign-off, SIGNOFF PASS
+     - sign-off +48.2
+     - 0
+     - sign-off +5.3
+     - not read
+     - 0
+     - 3,841.7 (with 240 spare cells)
+     - 03deacf
+   * - release-2.2
+     - detector
+     - whole sign-off, SIGNOFF PASS
+     - sign-off +29.9
+     - 0
+     - sign-off +5.5
+     - not read
+     - 0
+     - 1,771.4 (with 100 spare cells)
+     - 03deacf
+   * - release-2.2
+     - cca_top
+     - whole sign-off, SIGNOFF OPEN on the tool row of drc; every own check passes, clock targets included
+     - +153.9 (sign-off +153.9; flat +30.0)
+     - 0
+     - +10.8 (sign-off +11.2; flat +5.2)
+     - not read
+     - M4.W.3 5,213 on the SRAMs
+     - 722.2 (own logic, with 60 spare cells)
+     - 03deacf

@@ -6,19 +6,19 @@ cca_top,bench_latency_cycles,132
 cca_top,bench_packet_detect_latency_cycles,141
 cca_top,bench_packet_detect_reaction_cycles,2160
 cca_top,bench_sample_interval_cycles,3
-cca_top,cell_area_um2,707.013
+cca_top,cell_area_um2,722.191
 cca_top,core_area_um2,85765.9
 cca_top,die_area_um2,85765.9
 cca_top,excepted_endpoints,632
 cca_top,exceptions,21
-cca_top,hold_slack_ns,0.011982
+cca_top,hold_slack_ns,0.011167
 cca_top,max_delays_ns,10.833
 cca_top,period_ns,0.833
-cca_top,power_mw,195.224
-cca_top,setup_slack_ns,0.031299
-cca_top,synth_cells,2457
-cca_top,timed_endpoints,7335
-cca_top,wire_length_um,76040.5
+cca_top,power_mw,195.203
+cca_top,setup_slack_ns,0.153917
+cca_top,synth_cells,2499
+cca_top,timed_endpoints,7353
+cca_top,wire_length_um,73579.3
 channelizer,bench_bist_cycles,2665
 channelizer,bench_energy_detect_latency_cycles,141
 channelizer,bench_energy_detect_reaction_cycles,513

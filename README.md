@@ -6,7 +6,7 @@ a 16-branch polyphase filter bank and a 16-point FFT into sixteen 20 MHz
 subchannels. Per subchannel, a short-training-field correlator (lag 16,
 window 32) and a 4 us energy integrator feed a detector, which reports a
 52-bit CCA word (packet-detect and energy-detect busy, the puncturing bitmap
-and primary 20/40/80/160 busy) once per FFT frame. Releases 2.0 and 2.1 run at
+and primary 20/40/80/160 busy) once per FFT frame. Releases 2.0 to 2.2 run at
 1.2 GHz (833 ps) in ASAP7, with an APB register file on a 100 MHz clock,
 memory BIST on all 24 SRAMs and full scan. Releases 1.0 to 1.4 are the
 1.0625 GHz grade of the same block. It has two hardened partitions,
@@ -14,22 +14,22 @@ memory BIST on all 24 SRAMs and full scan. Releases 1.0 to 1.4 are the
 
 ![cca_top routed](doc/images/cca_top_routed.png)
 
-The top as routed in the release 2.1 run: four channelizers in a row along
+The top as routed in the release 2.2 run: four channelizers in a row along
 the south edge under their chain pins, the detector in the north band with
 the metric buses entering its south edge, and the PLL keep-out on the east
 edge, which only the M8 and M9 supply straps cross.
 
 ## Status
 
-The layouts and figures are those of **release 2.1**, from one `make
-signoff` of a fresh clone of f12d3fd and `make handoff` of the same clone
-brought to 23e9c5b (`runs/release-2.1.rst`). Release 2.1 mends two defects
-of the top's own logic at 1.2 GHz: the input aligner forms its sets at all
-times and keeps them through either reset alone, so a core that turns
-ready or a chain whose mask bit is set takes whole sets, and the APB port
-and the whole `pclk` side leave an APB reset at the same edge. `ID` reads
-0xCCA70003. The partitions are release 2.0's, and the top is laid out
-again.
+The layouts and figures are those of **release 2.2**, from one `make
+signoff` of a fresh clone of 03deacf and `make handoff` of the same clone
+(`runs/release-2.2.rst`). Release 2.2 changes the top alone. Every enabled
+chain becomes a member of the input aligner after four cycles of pause, so
+chains that start together are paired from their first samples whatever
+their skew up to two cycles, and `ID` reads 0xCCA70004. The top's
+registers have a clock tree of their own and the partitions' clock pins a
+buffered net from the port, which meets the top's skew target. The
+partitions are release 2.0's, and the top is laid out again.
 
 The design is **not signed off**. The channelizer and the detector end
 `SIGNOFF PASS` (28 and 27 checks; `lock` had nothing to compare in the
@@ -37,60 +37,53 @@ clone, and `signoff lock` passes in the tree). The top ends `SIGNOFF
 OPEN`: 28 checks pass, and `drc` is open on its tool row in
 `signoff/pending`. The kit ships its SRAMs without layout; sign-off takes
 a level's own black-box SRAMs as their LEF pins, but not the SRAMs inside
-a partition's GDS at the top, so the top's DRC counts 5,226 M4 pads of the
+a partition's GDS at the top, so the top's DRC counts 5,213 M4 pads of the
 supply vias onto their pins (rule M4.W.3), all inside the 24 SRAM
 outlines, which `make sram-markers` checks. Drawing the LEF's pin shapes
 in the SRAM cells breaks M4.S.2 at the pin edges (`runs/sram-pins.rst`).
-One own check fails: the top's `clk` registers have 40.5 ps of skew
-against the specification's 35 ps (release 2.0: 28.0 ps); the top's tree
-was rebuilt on the new placement and is not yet evened. The pending list
-is locked, so the miss stands here and in the run record.
+Every own check passes, the clock targets included.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833 ps), SS, 5% OCV | sign-off setup WNS: channelizer +48.2 ps, detector +29.9 ps, top +31.3 ps; flat `func` and `bist` SS +30.0 ps, `shift` SS +425.0 ps | release-2.1 |
-| hold at SS and FF | sign-off hold WNS at FF: channelizer +5.3 ps, detector +5.5 ps, top +12.0 ps (at SS +19.1, +17.5, +29.6 ps), every mode; flat +5.2 ps at FF and +21.8 ps at SS in every mode | release-2.1 |
-| flow's hold repair margins at FF on sign-off's parasitics: 5 ps in the partitions, 10 ps at the top | +5.3, +5.5 and +12.0 ps | release-2.1 |
-| insertion delay and skew at SS | channelizer 249.4 ps, skew 15.9 ps; detector 187.8 ps, 18.3 ps; top `clk` registers 387.4 ps, skew **40.5 ps, over the 35 ps target**; partition registers through the top 385.8 to 420.9 ps; SRAM clock pins 50.5 to 56.3 ps ahead of their registers; `pclk` 22.1 ps ahead of `clk`, skew 8.3 ps (13 of 14 targets met) | release-2.1 |
+| core clock 1.2 GHz (833 ps), SS, 5% OCV | sign-off setup WNS: channelizer +48.2 ps, detector +29.9 ps, top +153.9 ps; flat `func` and `bist` SS +30.0 ps, `shift` SS +335.7 ps | release-2.2 |
+| hold at SS and FF | sign-off hold WNS at FF: channelizer +5.3 ps, detector +5.5 ps, top +11.2 ps (at SS +19.1, +17.5, +32.5 ps), every mode; flat +5.2 ps at FF and +21.8 ps at SS in every mode | release-2.2 |
+| flow's hold repair margins at FF on sign-off's parasitics: 5 ps in the partitions, 10 ps at the top | +5.3, +5.5 and +11.2 ps | release-2.2 |
+| insertion delay and skew at SS | channelizer 249.4 ps, skew 15.9 ps; detector 187.8 ps, 18.3 ps; top `clk` registers 413.0 ps, skew 22.4 ps; partition registers through the top 405.1 to 431.2 ps; SRAM clock pins 50.5 to 56.3 ps ahead of their registers; `pclk` 16.3 ps ahead of `clk`, skew 7.3 ps (14 of 14 targets met) | release-2.2 |
 | utilization at RTL freeze: channelizer 53%, detector 58% | 54.4%, 59.1% on the floorplan, in the fixed outlines | release-2.0 |
 | die area at the freeze outlines | channelizer 10,726.2 um2 (at most 10,727), detector 2,700.8 um2 (2,701), top 85,765.9 um2 (85,767) | release-2.0 |
-| SLVT at most 28% of cells | 21.0% of the 111,526 function cells of the routed design (channelizer 23.2%, detector 10.3%, top 2.5%) | release-2.0 |
+| SLVT at most 28% of cells | 21.1% of the 111,815 cells of the routed design (channelizer 23.2%, detector 10.3%, top 4.2%) | release-2.2 |
 | about 128,000 cells | 101,097 synthesized at `TAPS` = 12 (4 x 22,481, 8,877 and 2,296), the nearest legal size; the planned size is corrected to it | first-synthesis; release-2.0 |
-| latency at most 160 cycles | 154 cycles with the 320 Msps case paced at 1.2 GHz, also 154 with two cycles of chain skew; 142 worst over the bench runs, 132 in the workload | release-2.1 |
+| latency at most 160 cycles | 154 cycles with the 320 Msps case paced at 1.2 GHz, 156 with two cycles of chain skew; 142 worst over the bench runs, 132 in the workload | release-2.2 |
 | one sample in three cycles | 3.00 measured | release-2.0 |
 | BIST of 24 macros under 50,000 cycles | 2,665 cycles, per-macro status over APB | release-2.0 |
 | 50 ps setup slack at every SRAM pin, BIST in place | worst +270.5 ps over 1,536 input pins, +510.0 ps over 1,264 outputs, `func` SS, flat | release-2.0 |
 | metric path in one cycle | 340 paths register to register, worst slack +368.1 ps | release-2.0 |
 | port registers of a clock within 30 ps | `clk` 11.2 ps, `pclk` 6.5 ps (flat, SS) | release-2.0 |
-| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 475-512, detector 4 x 542-567, top 3 x 285-296, spare flops on no chain; all 39 chains shift end to end on the routed netlists | release-2.0 |
-| every flop known after reset | 18,941 of 18,941 flop bits known, no control output unknown | release-2.1 |
-| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.41%, detector 0.18%, top 1.66% with the partitions loaded at their own runs' power (worst rail) | release-2.1 |
-| coverage 90% of lines and branches | 98.6% of lines, 96.4% of branches (top bench over all modules); the detector's benches 100.0% and 97.5% | release-2.0 |
-| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 27 of 30 and 16 of 20, detector 30 of 30 and 20 of 20 (top bench and detector simulation), top 27 of 30 and 14 of 20; the top's two survivors in the aligner are caught by `make aligner-sim-fault` and `make bist-traffic-fault` | release-2.1 |
-| spare cells, about 1% of each level's cells | channelizer 240 (24 clusters), detector 100 (10), top 60 (6), all free; every point within 24.4, 19.7 and 138.4 um of a spare of each kind (targets 26, 22 and 150 um) | release-2.0 |
-| power | channelizer 47.67 mW, detector 2.56 mW, top 195.2 mW in all with the partitions, on the workload at TT | release-2.1 |
+| scan chains of at most 1,000 flops, within 10% | channelizer 8 x 475-512, detector 4 x 542-567, top 3 x 286-306, spare flops on no chain; all 39 chains shift end to end on the routed netlists | release-2.2 |
+| every flop known after reset | 18,944 of 18,944 flop bits known, no control output unknown | release-2.2 |
+| static IR drop 0.5% per partition, 2.0% at the top | channelizer 0.41%, detector 0.18%, top 1.66% with the partitions loaded at their own runs' power (worst rail) | release-2.2 |
+| coverage 90% of lines and branches | 98.6% of lines, 96.5% of branches (top bench over all modules); the detector's benches 100.0% and 97.5% | release-2.2; release-2.0 |
+| mutants caught, 85% of 30 over all modules and 70% of 20 in control logic | channelizer 27 of 30 and 16 of 20, detector 30 of 30 and 20 of 20 (top bench and detector simulation), top 28 of 30 and 14 of 20; the top's survivor in the aligner's joining term is caught by `make aligner-sim-fault` | release-2.2 |
+| spare cells, about 1% of each level's cells | channelizer 240 (24 clusters), detector 100 (10), top 60 (6), all free; every point within 26, 22 and 150 um of a spare of each kind, the targets (2.0's reach: 24.4, 19.7 and 138.4 um) | release-2.2; release-2.0 |
+| power | channelizer 47.67 mW, detector 2.56 mW, top 195.2 mW in all with the partitions, on the workload at TT | release-2.2 |
 
 Open and thin points:
 
 - `drc` at the top, the tool item above.
-- The top's `clk` skew, 40.5 ps against 35 ps (the clock targets check).
-  The latest registers are two bits of the configuration crossing's core
-  values (415.4 ps) and the first two BIST pipelines (404 ps), the
-  earliest 374.9 ps. It takes the top's tree evened at those leaves and a
-  new top sign-off (`runs/release-2.1.rst`).
-- The top's setup at SS is +31.3 ps against release 2.0's +81.4 ps, on the
-  path from a channelizer's `ready` to `core_ready`, which now also drives
-  the aligner's forwarding.
-- A chain that lags its set by two cycles when its mask bit is set joins
-  one set late, which the interface specification states; both resets
-  together clearing the aligner are shown by a simulation only.
-- CI passed 14 of 14 at the release build commit in 1,772 s beside the
-  release run, past the 20-minute aim, and was not timed alone since.
-- Release 2.0's counts: `make hold-buffers` counted 31 of the top's 700 hold buffers as unneeded
-  by its 10 ps margin on placement parasitics. They come from the 2 ps
-  that the top's routed ECO stage repairs beyond the margin, because the
-  flow and sign-off pick the port budgets' reference register 1.1 ps apart
-  (specification, section "Hold repair margin").
+- A chain whose mask bit is set while traffic runs is taken to be within
+  one cycle of its set: two cycles behind it joins one set late, and two
+  cycles ahead at a spacing of three it joins one set early, which the
+  interface specification states. An enabled chain that doesn't send
+  holds every set back after a pause and sets the alignment error.
+- CI passed 15 of 15 steps at d332db0 in 3,722 s beside the first release
+  run, far past the 20-minute aim; the channelizer's functional checks took
+  3,716 s there. It was not timed alone at release 2.2.
+- `make hold-buffers` on release 2.2's levels: the top has 807 hold
+  buffers (release 2.0: 700), and every class of them holds endpoints that
+  fall below the 10 ps margin without them on placement parasitics (279 on
+  the crossings, which bind in `shift`, 377 on inputs, 127 at the
+  partitions' ports, 24 on scan and gated paths). The partitions' 133 and
+  764 are release 2.0's.
 - Flat timing takes the top's port budgets from sign-off's resolved
   constraints. With the top's SDC resolved on the flat design, the report
   outputs fail hold at FF by 15.7 ps (21.6 ps in `shift`), because the
@@ -108,21 +101,22 @@ Open and thin points:
 - The SRAM figures rest on the kit's abstract, typical-only SRAM views
   (derated by 10%), so they are estimates.
 
-Figures come from the release 2.1 run where the run column says so, and
-otherwise from the release 2.0 run, whose partitions release 2.1 keeps
-unchanged; the top's SLVT share, scan chains, spares and hold buffers were
-not counted again. RTL freeze is declared at commit 8379c36, and the
+Figures come from the release 2.2 run where the run column says so, and
+otherwise from the release 2.0 run, whose partitions release 2.2 keeps
+unchanged; the top's SLVT share and scan chains were not counted again. RTL freeze is declared at commit 8379c36, and the
 outlines that the utilization targets then gave, 65.34 x 164.16 um for the
 channelizer and 113.67 x 23.76 um for the detector, are fixed from release
 2.0 on; the die is 371.09 x 231.12 um (85,767 um2, 1.61 : 1). The RTL has
-changed three times since, for the functional change of release 1.2,
-release 1.4's and release 2.0's, each with its review (specification,
+changed five times since, for the functional change of release 1.2,
+release 1.4's, release 2.0's, release 2.1's and release 2.2's, each with
+its review (specification,
 section "RTL change after the freeze").
 
 ## Releases
 
 | release | clock | commit (tag) | built from | record |
 |---|---|---|---|---|
+| 2.2 | 1.2 GHz | the commit that adds `runs/release-2.2.rst` | 03deacf | `runs/release-2.2.rst` |
 | 2.1 | 1.2 GHz | the commit that adds `runs/release-2.1.rst` | f12d3fd | `runs/release-2.1.rst` |
 | 2.0 | 1.2 GHz | the commit that adds `runs/release-2.0.rst` (`v2.0`) | 5520b39 | `runs/release-2.0.rst` |
 | 1.4 | 1.0625 GHz | e037dce (`v1.4`) | 8d5c55c | `runs/release-1.4.rst` |
@@ -137,7 +131,7 @@ checked out at its commit, with an empty build folder:
 
     git clone ... cca && cd cca && git checkout COMMIT
     make -k -j3 signoff THREADS=8 SIGNOFF_JOBS=7
-    make handoff THREADS=8        # releases 1.0 to 1.3, 2.0 and 2.1
+    make handoff THREADS=8        # releases 1.0 to 1.3 and 2.0 to 2.2
     make eco-handoff THREADS=8    # release 1.4
 
 Releases 1.0 to 1.4 rebuild with their own sources: at release 1.2, `make
@@ -190,7 +184,11 @@ BIST-beside-traffic test with their mutants, the functional sign-off checks (loc
 design, bench, mutants) at every level, the channelizer's flow through
 placement with its checks, the floorplan and scan check, the equivalence
 proof of the placed channelizer and the early sign-off of every level, and
-ends with a count of passed and failed steps. At the release 2.1 build
+ends with a count of passed and failed steps. At d332db0, whose
+functional steps equal release 2.2's but for the shift stretch of the
+`pause_start` test, it passed 15 of 15 steps in 3,722 s beside the first
+release run of 2.2, far past the aim, the channelizer's functional checks
+taking 3,716 s; it was not timed alone. At the release 2.1 build
 commit (f12d3fd), before the aligner step joined, it passed 14 of 14 steps
 in 1,772 s beside the release run, past the aim, the top's and the
 channelizer's functional checks taking 1,758 and 1,770 s. At the release 2.0 build commit
